@@ -290,7 +290,20 @@ module coboconk_rrg #(
     );
   end
 
-  assign pipeline_idle = !expander_busy && !(|lane_busy) && !rotator_busy && !(|bank_busy) && sweep_drained;
+  // Pipeline idle flag
+  // The flag is registered, because the busy flags of banks across the die reached obj_ready in one cycle
+  // with too little slack. A take is in flight for the cycle after a transfer, so it clears the flag too.
+  logic pipeline_empty;
+
+  assign pipeline_empty = !expander_busy && !(|lane_busy) && !rotator_busy && !(|bank_busy) && sweep_drained;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pipeline_idle <= 1'b0;
+    end else begin
+      pipeline_idle <= pipeline_empty && !object_take && !marker_take;
+    end
+  end
 
   // Sweep and compaction
   logic [9:0]  fifo_free;
