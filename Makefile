@@ -40,9 +40,28 @@ clean-flow:
 
 # Project checks of the targets that sign-off does not measure
 include scripts/checks.mk
+include scripts/scanshift.mk
+include scripts/views.mk
 
 # Sign-off, each run with its own folder
 SIGNOFF = signoff run signoff/coboconk_rrg.toml
+SIGNOFF_RESULTS = build/flow/results/ihp-sg13g2/coboconk_rrg/$(FLOW_VARIANT)
+SIGNOFF_OUT ?= build/signoff/full
+
+# Feed points of the IR-drop analysis, from the floorplan's TopMetal1 straps
+power-sources: floorplan
+	mkdir -p build/power
+	ODB=$(RESULTS)/2_floorplan.odb OUT=build/power/coboconk_rrg.power.toml \
+	  openroad -exit -no_init scripts/power_sources.tcl
+
+# The whole design from its sources to GDS, the whole sign-off in both modes, and the project's own checks on
+# the final database with sign-off's extracted parasitics. Every check runs, and any failure fails the target.
+signoff: final power-sources
+	@status=0; \
+	$(SIGNOFF) -j $(NUM_CORES) -D results=$(SIGNOFF_RESULTS) --out $(SIGNOFF_OUT) --record || status=1; \
+	SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast.spef \
+	  $(MAKE) -k checks checks-fails CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -61,7 +80,7 @@ ci-checks:
 	$(MAKE) check-floorplan-fails CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-xcheck-fails
 
-.PHONY: signoff-function signoff-early ci ci-checks
+.PHONY: signoff-function signoff-early ci ci-checks power-sources signoff
 
 # Global route alone, ahead of detailed routing
 globalroute:

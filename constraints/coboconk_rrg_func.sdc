@@ -29,9 +29,14 @@ set_clock_uncertainty -from [get_clocks clk_ctrl] -to [get_clocks clk_core] -set
 set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_ctrl] -hold [expr {0.05 + $port_skew}]
 set_clock_uncertainty -from [get_clocks clk_ctrl] -to [get_clocks clk_core] -hold [expr {0.05 + $port_skew}]
 
-# Test mode is low in operation, so each reset passes through its synchronizer and each clock gate follows
-# its enable. scan_en is left free, so that the shift paths stay timed and get their hold repair.
+# Test mode and scan enable are low in operation, so each reset passes through its synchronizer, each clock
+# gate follows its enable and each scan flop takes its data input. The flow reads this file with
+# ::flow_scan_free set, and leaves scan_en free there, so that the shift paths stay timed and get their hold
+# repair. Shift itself is timed in the scan mode.
 set_case_analysis 0 [get_ports test_mode]
+if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -93,9 +98,14 @@ set_input_delay {*}$outside -min 0.0 $trigger_inputs
 set_output_delay {*}$outside -max 3.8 [get_ports obj_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports obj_ready]
 
-# Scan enable, core clock
+# Scan enable, core clock, free in the flow only
 set_input_delay {*}$outside -max 3.8 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+  # scan_en changes only while the clocks shift at 25 MHz, where the scan mode times it. At the functional
+  # period its 5,250 loads across the die took the placer's repair effort from real paths.
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # AXI4-Lite, control clock
 set outside [at_mean_arrival clk_ctrl]
@@ -144,16 +154,9 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   }
 }
 
-# Scan enable into link registers, once the scan flops are in
-if {[meets_link [get_ports scan_en]]} {
-  set link_registers [all_registers -clock clk_link]
-
-  # scan_en is timed against the core clock, but it also reaches the link domain's scan flops, which shift
-  # only in scan mode, where every clock is one 40 ns clock. We bound these paths to one link period,
-  # because core and link edges come within picoseconds of each other somewhere in their common period.
-  set_max_delay -ignore_clock_latency 12.4750 -from [get_ports scan_en] -to $link_registers
-
-  # The hold relation between core and link edges is just as arbitrary, and scan_en is held low throughout
-  # operation
-  set_false_path -hold -from [get_ports scan_en] -to $link_registers
+# Scan enable into link registers, in the flow once the scan flops are in
+if {[info exists ::flow_scan_free] && $::flow_scan_free && [meets_link [get_ports scan_en]]} {
+  # The hold relation between core and link edges is arbitrary, and scan_en changes only in scan mode, where
+  # every clock is one 40 ns clock and the scan mode times these paths.
+  set_false_path -hold -from [get_ports scan_en] -to [all_registers -clock clk_link]
 }

@@ -1,7 +1,7 @@
 Coboconk-RRG design review
 ==========================
 
-The plan was reviewed by working concrete cases through it and recomputing its budgets. Each fault found is listed below with its failing case, its fix as the design specification now has it, and the testbench run or run record that covers it. R14 to R18 were found when the fixed plan was reviewed again.
+The plan was reviewed by working concrete cases through it and recomputing its budgets. Each fault found is listed below with its failing case, its fix as the design specification now has it, and the testbench run or run record that covers it. R14 to R18 were found when the fixed plan was reviewed again, and R19 in the first global routing.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,8 @@ The plan was reviewed by working concrete cases through it and recomputing its b
      - minor
      - The integration notes limit the skew between the two ports to 0.10 ns, and the limit is added to the setup and hold uncertainty between the two clocks.
      - placement and clock-tree timing in the run records
+   * - R19
+     - With the constants copies and banks 6 and 7 in outer rows facing edge channels, about 500 routes on each side had to pass the bank rows through 314 um of gaps, and copy A's 64 write-data routes stood straight across bank 4. Global routing kept 3,000 to 3,600 overflows after 20 to 30 passes.
+     - serious
+     - Banks 0 to 5 stand at the die edges facing side bands, and the copies and banks 6 and 7 form middle rows facing the centre band, with 900 um of gaps between the bands.
+     - global route of the run record of the new floorplan

@@ -71,6 +71,8 @@ Power
 
 VDD and VSS are vertical TopMetal1 straps over the full height of the block, and they are its supply pins. The block uses no TopMetal2. The chip's TopMetal2 grid must cross the block and connect to each TopMetal1 strap where the two cross, because those crossings are the feed points of the block's IR-drop analysis. The block takes 3% static drop on each rail from these feed points to its cells. The drop in the chip's grid up to the feed points adds to it and belongs to the chip's share.
 
+The analysis takes the chip's TopMetal2 grid as horizontal VDD and VSS straps, each net every 180 um, with VDD at 45 um and VSS at 135 um above the block's lower edge. The chip's grid over the block must be at least that dense. ``make power-sources`` writes the feed points from the floorplan into the sign-off configuration, 407 on VDD and 370 on VSS.
+
 Request link
 ------------
 
@@ -102,4 +104,28 @@ Test
 Hand-off views
 --------------
 
-For the base and for the respin the block will deliver GDS, a LEF abstract, Liberty models at the slow and fast corners, the netlist, SPEF, the SDC of each mode, and the spare-cell map with the respin's use of it. None of these is built yet.
+``make views`` writes the views of the block into ``build/views/`` from the final routed database of the run chosen with ``FLOW_VARIANT`` and checks them at the end, and ``make views-check`` checks them again. The Liberty models and SPEF are written at three corners: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM models at -55 C). Each corner is written in an OpenROAD session of its own, and ``make -j4 views`` runs the sessions side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``coboconk_rrg.gds``
+     - layout, as the flow wrote it
+   * - ``coboconk_rrg.lef``
+     - abstract with the signal and supply pins, where every layer from Metal1 to TopMetal1 is blocked over the whole block
+   * - ``coboconk_rrg.v``
+     - netlist for simulation and STA, without fill, antenna and decap cells
+   * - ``coboconk_rrg.pg.v``
+     - netlist with every cell and its supply connections, for LVS
+   * - ``coboconk_rrg.<corner>.lib``
+     - timing model at the corner
+   * - ``coboconk_rrg.<corner>.spef``
+     - parasitics extracted from the routed block
+   * - ``coboconk_rrg_func.sdc``, ``coboconk_rrg_scan.sdc``
+     - constraints of the functional and scan shift modes
+
+The timing models describe the functional mode, with ``test_mode`` and ``scan_en`` low and the clock tree propagated. Their arcs start from an ideal edge at each port, so the chip's own drivers are timed at the top and not twice. Setup and hold checks are single values, and clock-to-output delays are tables over the output load. Reserved inputs (``obj_data`` bits [15:9], [31] and [62:36], ``s_axi_wstrb``, ``s_axi_awprot``, ``s_axi_arprot`` and address bits [1:0]) reach no cell and carry no arcs. The kit has one set of extraction rules, so the SPEF is the same at every corner. VDD and VSS appear in the models as input pins without arcs. The functional SDC sources the sign-off tool's ``sdc.tcl`` for its port budgets, so a chip flow without that tool needs the budgets as numbers, which the Liberty models already carry.
+
+The spare-cell map with the respin's use of it follows with the respin.

@@ -374,23 +374,28 @@ The macros have their signal pins on the bottom edge, and each macro is turned t
    * - west column (191 um)
      - region table pair, turned so that the pins face east (R90), one north and one south of the band, with ``obj_*`` on the west edge in the 271 um between them
      - the region read follows the peek register, so the pair sits at the input
-   * - centre band (745.5 um tall in the fixed outline), west to east
+   * - centre band (511 um), west to east
      - ``obj_in`` and expander, constants registers and lanes, rotator, sweeper and compactor, FIFO write side
      - the data flows west to east
-   * - band-facing rows
-     - three banks above the band (R0, pins down) and three below (MX, pins up), 2,056 um of the 2,349 um between the end columns, with the free end in the west
-     - the rotator's registers and each bank's merge sit at the bank's pins on the band edge
-   * - outer rows at the north and south edges
-     - one constants copy and one bank each, pins facing a channel of their own along the die edge (south row R0, north row MX), with about 880 um of the row free of macros at its west end
-     - the output registers of these macros sit in the edge channel, and the free west end of each outer row is the passage from that channel to the band
+   * - middle rows, one each side of the centre band
+     - a constants copy at the west (200 um from the column channel) and bank 6 or 7 at the east, pins facing the centre band (south row MX, north row R0), with a 520 um gap between them
+     - the constants rows feed the lanes, and banks 6 and 7 take the rotator's words, both from the centre band
+   * - side bands (230 um), between each middle row and its edge row
+     - the merge logic of the edge banks, at their pins
+     - each bank's merge is a one-cycle loop beside its SRAM
+   * - edge rows at the north and south edges
+     - banks 0 to 2 at the north edge (R0, pins down) and banks 3 to 5 at the south edge (MX, pins up), flush with the east end, 2,096 um of the 2,280 um between the column channels
+     - the free west end of the south row holds the south pins
    * - east column (220 um)
-     - FIFO pair, turned so that the pins face west (R270), with the link side and ``req_*`` between them at the band's height
+     - FIFO pair, turned so that the pins face west (R270), with the link side and ``req_*`` between them at the centre band's height
      - the read side and the output register sit at the request port
    * - south edge at the southwest corner
-     - ``clk_core``, ``clk_ctrl``, their resets, ``s_axi_*``, test pins, and ``ctrl_regs`` in the free end of the south outer row
+     - ``clk_core``, ``clk_ctrl``, their resets, ``s_axi_*`` and test pins, in the 180 um between the west column and bank 3
      - the clocks come from the chip's clock buffer at that corner
 
-Heights add up as the band plus, on each side, a bank row (220 um), a 10 um gap to the outer row (the two rows stand back to back), an outer row (220 um) and its 100 um edge channel. The band came out at 745.5 um rather than the planned 450, because the outline is fixed by utilization and the edge channels were kept at 100 um. The flow's floorplan script prints the exact band, passage and channel sizes. The band-facing banks' merge logic and the rotator's output registers line the band's edges at those banks' pins. The constants rows and the outer banks' words reach the band through the passage.
+Heights add up as two edge rows (220 um each), two side bands (230 um each), two middle rows (220 um each) and the centre band. The flow's floorplan script prints the exact band and gap sizes. Metal2 and Metal4 cannot cross an SRAM, so every route between a side band and the centre band passes through the middle gap, the 200 um west of each constants copy or a column channel. Each SRAM faces the band that uses it, and only the words between the rotator and sweeper in the centre band and the edge banks in the side bands make that crossing, through gaps of 900 um in all.
+
+An earlier floorplan put banks 0 to 5 around the centre band and the constants copies and banks 6 and 7 in outer rows at the die edges, facing edge channels of their own. Every route between an edge channel and the band then had to climb through the 184 um at the west end of the bank row or the 90 um column channel, and global routing kept 3,000 to 3,600 overflows on routes that would not detour around the banks (runs route-first-tree and passages in runs/).
 
 Clock tree
 ----------

@@ -9,7 +9,8 @@ export PLATFORM = ihp-sg13g2
 
 # Sources, in the order of design.json
 export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
-export SDC_FILE = $(PROJECT_DIR)/constraints/coboconk_rrg_func.sdc
+export FUNC_SDC = $(PROJECT_DIR)/constraints/coboconk_rrg_func.sdc
+export SDC_FILE = $(FLOW_DIR)/coboconk_rrg_flow.sdc
 
 # The flow unsets SDC_FILE after synthesis, and the hooks read the constraints again
 export PROJECT_SDC = $(SDC_FILE)
@@ -17,7 +18,7 @@ export PROJECT_SDC = $(SDC_FILE)
 # Run control
 export NUM_CORES ?= 8
 export OR_SEED ?= 17
-export SKIP_REPORT_METRICS ?= 0
+export SKIP_REPORT_METRICS ?= 1
 
 # SRAM views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -70,6 +71,10 @@ export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post_global.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
+# Repair buffers on long wires can land in the kept-clear passages and openings, farther from a legal
+# site than the detailed placer's default reach
+export PLACEMENT_REACH = -max_displacement {400 400}
+export DETAIL_PLACEMENT_ARGS = $(PLACEMENT_REACH)
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0

@@ -90,8 +90,10 @@ proc macro_leaf { inst pin root } {
   return $best
 }
 
-# Each SRAM clock pin on the input of its leaf buffer, a level ahead of its
-# registers, or on the leaf net itself where the input net is full
+# Each SRAM clock pin on the leaf net of its output registers, or on a sibling
+# buffer of that leaf where the leaf is full
+set ::fp_dbu [$block getDbUnitsPerMicron]
+set siblings {}
 foreach entry $::sram_clock_pins {
   lassign $entry name pin root
   set inst [$block findInst $name]
@@ -102,14 +104,37 @@ foreach entry $::sram_clock_pins {
     continue
   }
   set parent [driver_input $leaf]
-  if { $parent != "NULL" && [tree_name $parent] == [tree_name $leaf] && [load_count $parent] < 8 } {
-    set net $parent
-  } else {
-    set net $leaf
+  set sram_pin [$inst findITerm $pin]
+  if { [load_count $leaf] < 8 || $parent == "NULL" || [load_count $parent] >= 8 } {
+    $sram_pin connect $leaf
+    puts "SRAM clock: $name/$pin on [$leaf getName] ([load_count $leaf] loads)"
+    continue
   }
-  [$inst findITerm $pin] connect $net
-  puts "SRAM clock: $name/$pin on [$net getName] ([load_count $net] loads)"
+
+  # A full leaf gets a sibling buffer beside the SRAM, so that the pin stays on the leaf level. On the
+  # leaf's parent, one level up, bank 2's SRAM took its clock 0.2 ns early and set the skew (run first tree).
+  $sram_pin connect $parent
+  lappend siblings [list $name $pin $leaf $parent]
 }
+
+# The resizer needs its parasitics renewed after the connections above, or it stops with EST-0104
+estimate_parasitics -placement
+foreach sibling $siblings {
+  lassign $sibling name pin leaf parent
+  set inst [$block findInst $name]
+  set sram_pin [$inst findITerm $pin]
+  set master [[[$leaf getFirstOutput] getInst] getMaster]
+  set box [$sram_pin getBBox]
+  set macro_box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $::fp_dbu }]
+  set y [expr { ([$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax] ?
+    [$macro_box yMin] - 4000 : [$macro_box yMax] + 4000) / double($::fp_dbu) }]
+  insert_buffer -buffer_cell [$master getName] -net [$parent getName] -load_pins [sta::find_pin $name/$pin] \
+    -location [list $x $y] -buffer_name clkbuf_sram -net_name clknet_sram
+  puts "SRAM clock: $name/$pin on [[$sram_pin getNet] getName], a sibling of [$leaf getName] under [$parent getName]"
+}
+
+source [file join [file dirname [info script]] clock_fanout.tcl]
 
 # Timing on the built tree
 set ::clock_tree_built 1
@@ -121,33 +146,25 @@ repair_timing_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+detailed_placement {*}$::env(PLACEMENT_REACH)
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Trunk and branch nets, whose loads are only clock buffers, at double width and spacing
+# Trunk nets at double width and spacing
 # The rule goes on after timing repair, since repair_timing can stop with ODB-0445 on nets that carry one.
+# It covers the nets within three buffer levels of a clock port. On the branches too it took so many tracks
+# that global routing kept dropping it (GRT-0273) and restarting, and never converged (run first tree).
 create_ndr -name clock_double -width *2 -spacing *2
+source [file join [file dirname [info script]] clock_trunk.tcl]
 set trunk 0
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" && ![string match clk* [$net getName]] } {
     continue
   }
-  set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
-  if { [llength $loads] == 0 } {
-    continue
-  }
-  set inner 1
-  foreach load $loads {
-    if { ![string match clkbuf_* [[$load getInst] getName]] } {
-      set inner 0
-      break
-    }
-  }
-  if { $inner } {
+  if { [::trunk_level $net] <= 3 } {
     assign_ndr -ndr clock_double -net [$net getName]
     incr trunk
   }

@@ -66,17 +66,16 @@ set ::fp(dual_w) [expr { [$dual getWidth] / double($::fp(dbu)) }]
 set ::fp(dual_h) [expr { [$dual getHeight] / double($::fp(dbu)) }]
 
 # Channels and gaps, in um
-# The column channels carry the SRAM pin logic of the end columns and every
-# route between the band and the outer rows' passages.
+# The column channels carry the SRAM pin logic of the end columns and routes
+# between the bands along the full height.
 set ::fp(column_channel) 90.0
-set ::fp(edge_channel) 100.0
 set ::fp(side_gap) 20.0
-set ::fp(back_gap) 10.0
 set ::fp(request_gap) 150.0
 set ::fp(pin_halo) 7.56
 set ::fp(side_halo) 5.0
+set ::fp(west_gap) 200.0
 
-# End columns, rotated so that the SRAM pins face the band
+# End columns, rotated so that the SRAM pins face the bands
 set ::fp(zone_west) [plan_site [expr { $::fp(single_h) + $::fp(column_channel) }]]
 set ::fp(zone_east) [plan_site [expr { $::fp(width) - $::fp(dual_h) - $::fp(column_channel) }]]
 set ::fp(region_south_y) [expr { [plan_top_above $::fp(single_w)] - $::fp(single_w) }]
@@ -87,28 +86,29 @@ set ::fp(fifo_south_y) \
   [expr { [plan_top_below [expr { $middle - $::fp(request_gap) / 2.0 }]] - $::fp(dual_w) }]
 set ::fp(fifo_north_y) [plan_bottom_above [expr { $middle + $::fp(request_gap) / 2.0 }]]
 
-# Outer rows: passage at the west end, then the constants copy and the bank
-set ::fp(outer_bank_x) [plan_site [expr { $::fp(zone_east) - $::fp(dual_w) }]]
-set ::fp(outer_constants_x) \
-  [plan_site [expr { $::fp(outer_bank_x) - $::fp(side_gap) - $::fp(single_w) }]]
-set ::fp(passage) [expr { $::fp(outer_constants_x) - $::fp(zone_west) }]
-set ::fp(south_outer_y) [plan_bottom_above $::fp(edge_channel)]
-set north_top [plan_top_below [expr { $::fp(height) - $::fp(edge_channel) }]]
-set ::fp(north_outer_y) [expr { $north_top - $::fp(dual_h) }]
-set ::fp(north_constants_y) [expr { $north_top - $::fp(single_h) }]
-
-# Rows facing the band, flush with the east end of the zone, so that the
-# opening at the west end continues the column channel as a passage to the band
-set ::fp(band_bank_x) {}
+# Edge rows: banks 0 to 2 at the north edge and 3 to 5 at the south edge, flush
+# with the east end of the zone, so that the free west end holds the south pins
+set ::fp(bank_x) {}
 for { set slot 2 } { $slot >= 0 } { incr slot -1 } {
   set x [expr { $::fp(zone_east) - ($slot + 1) * $::fp(dual_w) - $slot * $::fp(side_gap) }]
-  lappend ::fp(band_bank_x) [plan_site $x]
+  lappend ::fp(bank_x) [plan_site $x]
 }
-set ::fp(opening) [expr { [lindex $::fp(band_bank_x) 0] - $::fp(zone_west) }]
+set ::fp(south_row_y) [expr { [plan_top_above $::fp(dual_h)] - $::fp(dual_h) }]
+set ::fp(north_row_y) [plan_bottom_below [expr { $::fp(height) - $::fp(dual_h) }]]
 
-set south_back [expr { $::fp(south_outer_y) + $::fp(dual_h) + $::fp(back_gap) }]
-set ::fp(lower_y) [expr { [plan_top_above [expr { $south_back + $::fp(dual_h) }]] - $::fp(dual_h) }]
-set north_back [expr { $::fp(north_outer_y) - $::fp(back_gap) }]
-set ::fp(upper_y) [plan_bottom_below [expr { $north_back - $::fp(dual_h) }]]
+# Middle rows: a constants copy at the west and a bank at the east of each, with
+# the gap between them as the way from the side bands into the centre band
+set ::fp(constants_x) [plan_site [expr { $::fp(zone_west) + $::fp(west_gap) }]]
+set ::fp(middle_bank_x) [plan_site [expr { $::fp(zone_east) - $::fp(dual_w) }]]
+set ::fp(middle_gap) [expr { $::fp(middle_bank_x) - $::fp(constants_x) - $::fp(single_w) }]
+
+# Bands: a side band between each edge row and its middle row, with the edge
+# banks' merge logic, and the centre band between the middle rows. The middle
+# rows' pin edges, which face the centre band, lie on the row grid.
+set ::fp(side_band) 230.0
+set south_top [expr { $::fp(south_row_y) + $::fp(dual_h) + $::fp(side_band) + $::fp(dual_h) }]
+set ::fp(lower_y) [expr { [plan_top_above $south_top] - $::fp(dual_h) }]
+set ::fp(upper_y) \
+  [plan_bottom_below [expr { $::fp(north_row_y) - $::fp(side_band) - $::fp(dual_h) }]]
 set ::fp(band_bottom) [expr { $::fp(lower_y) + $::fp(dual_h) }]
 set ::fp(band_top) $::fp(upper_y)

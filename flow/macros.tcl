@@ -27,20 +27,20 @@ place_sram [lindex $::fp(region) 1] 0 $::fp(region_north_y) R90
 place_sram [lindex $::fp(fifo) 0] $::fp(fifo_x) $::fp(fifo_south_y) R270
 place_sram [lindex $::fp(fifo) 1] $::fp(fifo_x) $::fp(fifo_north_y) R270
 
-# Outer rows: constants copy and bank, pins toward the edge channel
-place_sram [lindex $::fp(constants) 0] $::fp(outer_constants_x) $::fp(south_outer_y) R0
-place_sram [lindex $::fp(banks) 7] $::fp(outer_bank_x) $::fp(south_outer_y) R0
-place_sram [lindex $::fp(constants) 1] $::fp(outer_constants_x) $::fp(north_constants_y) MX
-place_sram [lindex $::fp(banks) 6] $::fp(outer_bank_x) $::fp(north_outer_y) MX
-
-# Rows facing the band: banks 0 to 2 above (pins down), 3 to 5 below (pins up)
+# Edge rows: banks 0 to 2 at the north edge (pins down), 3 to 5 at the south edge (pins up)
 for { set slot 0 } { $slot < 3 } { incr slot } {
-  set x [lindex $::fp(band_bank_x) $slot]
-  place_sram [lindex $::fp(banks) $slot] $x $::fp(upper_y) R0
-  place_sram [lindex $::fp(banks) [expr { $slot + 3 }]] $x $::fp(lower_y) MX
+  set x [lindex $::fp(bank_x) $slot]
+  place_sram [lindex $::fp(banks) $slot] $x $::fp(north_row_y) R0
+  place_sram [lindex $::fp(banks) [expr { $slot + 3 }]] $x $::fp(south_row_y) MX
 }
 
-# Keep-outs: pin halos, side and back gaps
+# Middle rows: constants copy and bank, pins toward the centre band
+place_sram [lindex $::fp(constants) 0] $::fp(constants_x) [expr { $::fp(band_bottom) - $::fp(single_h) }] MX
+place_sram [lindex $::fp(banks) 7] $::fp(middle_bank_x) $::fp(lower_y) MX
+place_sram [lindex $::fp(constants) 1] $::fp(constants_x) $::fp(upper_y) R0
+place_sram [lindex $::fp(banks) 6] $::fp(middle_bank_x) $::fp(upper_y) R0
+
+# Keep-outs: pin halos and side gaps
 set pin $::fp(pin_halo)
 set side $::fp(side_halo)
 set single_w $::fp(single_w)
@@ -55,19 +55,26 @@ foreach y [list $::fp(fifo_south_y) $::fp(fifo_north_y)] {
   keep_out [expr { $::fp(fifo_x) - $pin }] [expr { $y - $side }] $::fp(width) [expr { $y + $dual_w + $side }]
 }
 
-set outer_x1 [expr { $::fp(outer_constants_x) - $side }]
-set outer_x2 [expr { $::fp(outer_bank_x) + $dual_w + $side }]
-set band_x1 [expr { [lindex $::fp(band_bank_x) 0] - $side }]
-set band_x2 [expr { [lindex $::fp(band_bank_x) 2] + $dual_w + $side }]
-keep_out $outer_x1 [expr { $::fp(south_outer_y) - $pin }] $outer_x2 $::fp(lower_y)
-keep_out $band_x1 [expr { $::fp(lower_y) - $side }] $band_x2 [expr { $::fp(band_bottom) + $pin }]
-keep_out $band_x1 [expr { $::fp(band_top) - $pin }] $band_x2 [expr { $::fp(upper_y) + $dual_h + $side }]
-keep_out $outer_x1 [expr { $::fp(upper_y) + $dual_h }] $outer_x2 [expr { $::fp(north_outer_y) + $dual_h + $pin }]
+set row_x1 [expr { [lindex $::fp(bank_x) 0] - $side }]
+set row_x2 [expr { [lindex $::fp(bank_x) 2] + $dual_w + $side }]
+keep_out $row_x1 0 $row_x2 [expr { $::fp(south_row_y) + $dual_h + $pin }]
+keep_out $row_x1 [expr { $::fp(north_row_y) - $pin }] $row_x2 $::fp(height)
+
+set constants_x1 [expr { $::fp(constants_x) - $side }]
+set constants_x2 [expr { $::fp(constants_x) + $single_w + $side }]
+set bank_x1 [expr { $::fp(middle_bank_x) - $side }]
+set bank_x2 [expr { $::fp(middle_bank_x) + $dual_w + $side }]
+keep_out $constants_x1 [expr { $::fp(band_bottom) - $single_h - $side }] $constants_x2 [expr { $::fp(band_bottom) + $pin }]
+keep_out $bank_x1 [expr { $::fp(lower_y) - $side }] $bank_x2 [expr { $::fp(band_bottom) + $pin }]
+keep_out $constants_x1 [expr { $::fp(upper_y) - $pin }] $constants_x2 [expr { $::fp(upper_y) + $single_h + $side }]
+keep_out $bank_x1 [expr { $::fp(upper_y) - $pin }] $bank_x2 [expr { $::fp(upper_y) + $dual_h + $side }]
 
 # Plan figures for the log
-puts [format "Floorplan: core %.2f x %.2f um, band %.2f to %.2f um (%.2f um), passage %.2f um, opening %.2f um" \
+puts [format "Floorplan: core %.2f x %.2f um, centre band %.2f to %.2f um (%.2f um), side bands %.2f and %.2f um, middle gap %.2f um" \
   $::fp(width) $::fp(height) $::fp(band_bottom) $::fp(band_top) \
-  [expr { $::fp(band_top) - $::fp(band_bottom) }] $::fp(passage) $::fp(opening)]
+  [expr { $::fp(band_top) - $::fp(band_bottom) }] \
+  [expr { $::fp(band_bottom) - $::fp(dual_h) - $::fp(south_row_y) - $::fp(dual_h) }] \
+  [expr { $::fp(north_row_y) - $::fp(upper_y) - $::fp(dual_h) }] $::fp(middle_gap)]
 foreach inst [concat $::fp(region) $::fp(fifo) $::fp(constants) $::fp(banks)] {
   set box [$inst getBBox]
   puts [format "  %-48s %-4s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \

@@ -173,5 +173,5 @@ repair_design
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+detailed_placement {*}$::env(PLACEMENT_REACH)
 check_placement

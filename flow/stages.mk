@@ -11,7 +11,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # Timing repair after the tree, against the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export TREE_SDC := $(PROJECT_DIR)/constraints/coboconk_rrg_func.sdc
+export TREE_SDC := $(FLOW_DIR)/coboconk_rrg_flow.sdc
 
 # Global route
 # Timing is repaired on the built tree, and the flow's repairs at this stage

@@ -22,10 +22,10 @@ CHECK_OPENROAD_PYTHON ?= openroad -python -exit
 # Checks on the placed design, and on every database once the flow has finished
 checks-ci: check-xcheck check-floorplan check-spares check-clockslew
 
-checks: checks-ci check-xcheck-netlist check-clocktree check-topmetal2 check-topmetal2-gds
+checks: checks-ci check-xcheck-netlist check-clocktree check-topmetal2 check-topmetal2-gds check-scanshift
 
 checks-fails: check-xcheck-fails check-floorplan-fails check-spares-fails check-clocktree-fails \
-  check-topmetal2-fails check-clockslew-fails
+  check-topmetal2-fails check-clockslew-fails check-scanshift-fails
 
 # Checks
 check-xcheck:
@@ -88,7 +88,7 @@ check-floorplan-fails:
 	  BAD_FLOORPLAN_ODB=$(FAILS)/floorplan/floorplan.odb $(CHECK_OPENROAD) tests/cases/floorplan_faults.tcl \
 	  > $(FAILS)/floorplan/faults.log 2>&1
 	$(expect_failure)
-	grep -q 'band-facing row above the band, MX) faces north' $(FAILS)/$@.log
+	grep -q 'row above the middle, MX) faces north' $(FAILS)/$@.log
 
 check-spares-fails: BAD_COMMAND = ODB=$(FAILS)/spares/placed.odb MAP=$(FAILS)/spares/spare_cells.tsv \
   $(CHECK_OPENROAD) scripts/spares.tcl

@@ -99,9 +99,8 @@ if { [llength $macros] == 14 && $matched } {
 
 # Macro pin edges
 # The edge that a macro's signal pins lie on is found from the pins' placed shapes. The end columns face
-# the band across the column channel. The band-facing rows face the core's horizontal middle, so banks
-# above the band face down and banks below face up. The outer rows face their own channel at the die
-# edge, which reaches the band through the passage at the west end of each outer row.
+# the bands across the column channels. Every row, at the die edge or in the middle, faces the core's
+# horizontal middle: the edge rows face their side band and the middle rows the centre band.
 proc pin_edge { inst } {
   set box [$inst getBBox]
   set votes [dict create north 0 south 0 east 0 west 0]
@@ -129,24 +128,11 @@ proc centre_y { inst } {
 }
 
 set middle [expr { ([$core yMin] + [$core yMax]) / 2.0 }]
-set rows {}
-foreach inst $macros {
-  if { ![regexp {^u_(region_expander|request_fifo)\.} [$inst getName]] } {
-    lappend rows $inst
-  }
-}
 set wrong {}
 set faced {}
 foreach inst $macros {
   set name [$inst getName]
   set centre [centre_y $inst]
-  set row band-facing
-  foreach other $rows {
-    set other_centre [centre_y $other]
-    if { ($other_centre - $middle) * ($centre - $middle) > 0 && abs($other_centre - $middle) < abs($centre - $middle) - 1.0 } {
-      set row outer
-    }
-  }
   if { [regexp {^u_region_expander\.} $name] } {
     set expected east
     set place "west column"
@@ -154,11 +140,11 @@ foreach inst $macros {
     set expected west
     set place "east column"
   } elseif { $centre > $middle } {
-    set expected [expr { $row == "outer" ? "north" : "south" }]
-    set place "$row row above the band"
+    set expected south
+    set place "row above the middle"
   } else {
-    set expected [expr { $row == "outer" ? "south" : "north" }]
-    set place "$row row below the band"
+    set expected north
+    set place "row below the middle"
   }
   lassign [pin_edge $inst] edge share pins
   if { ![$inst isPlaced] } {

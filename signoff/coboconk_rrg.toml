@@ -1,5 +1,5 @@
 # Coboconk-RRG sign-off, one flat level
-include = "signoff/coboconk_rrg.limits.toml"
+include = ["signoff/coboconk_rrg.limits.toml", "signoff/coboconk_rrg.power.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_ctrl"]]
 
@@ -73,9 +73,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow replaces the flops with scan flops and stitches the chains, so the RTL has only the scan ports, with scan_out tied low."
 
-# Power, from the bench's workload run in functional mode
-# Static drop is fed where the chip's TopMetal2 grid crosses the vertical TopMetal1 straps. The points go
-# here as [layer, x, y] in um, one list per net, once the chip's TopMetal2 pitch over the block is fixed:
-#   sources.VDD = [["TopMetal1", x, y], ...]
-#   sources.VSS = [["TopMetal1", x, y], ...]
-[power]
+# Power, from the bench's workload run in functional mode, with the feed points generated from the
+# floorplan where the chip's TopMetal2 grid crosses the TopMetal1 straps
+[[rebuilt]]
+committed = "signoff/coboconk_rrg.power.toml"
+built = "build/power/coboconk_rrg.power.toml"

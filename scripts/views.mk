@@ -1,0 +1,39 @@
+# Hand-off views of the block from the final routed database
+
+VIEWS_DIR ?= build/views
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(dir $(VIEWS_ODB))6_final.gds
+VIEWS_CORNERS = slow typ fast
+VIEWS_LOG ?= views
+VIEWS_OPENROAD ?= openroad -exit -no_init -threads 4
+
+VIEWS_RUN = $(ORFS) run VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+VIEWS_TIMING = $(addprefix views-timing-,$(VIEWS_CORNERS))
+
+VIEWS_CHECK = VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+  $(VIEWS_OPENROAD) scripts/views_check.tcl
+
+.PHONY: views views-prepare views-abstract views-check $(VIEWS_TIMING)
+
+views: views-abstract $(VIEWS_TIMING)
+	$(VIEWS_CHECK)
+
+views-check:
+	$(VIEWS_CHECK)
+
+# Old views are removed first, so that a session that fails can't leave a stale file behind
+views-prepare:
+	@test -s $(VIEWS_ODB) || { echo "$(VIEWS_ODB) is missing: the flow has not finished"; exit 1; }
+	@test -s $(VIEWS_GDS) || { echo "$(VIEWS_GDS) is missing: the flow has not finished"; exit 1; }
+	mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/coboconk_rrg*
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/coboconk_rrg.gds
+	cp constraints/coboconk_rrg_func.sdc constraints/coboconk_rrg_scan.sdc $(VIEWS_DIR)/
+
+# One OpenROAD session for the abstract and netlists, and one for each timing corner
+views-abstract: views-prepare
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_abstract.tcl \
+	  RUN_LOG_NAME_STEM=$(VIEWS_LOG)_abstract CORNERS=slow
+
+$(VIEWS_TIMING): views-timing-%: views-prepare
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=$(VIEWS_LOG)_$* CORNERS=$*
