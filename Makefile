@@ -82,6 +82,31 @@ ci-checks:
 
 .PHONY: signoff-function signoff-early ci ci-checks power-sources signoff
 
+# Timing ECO on the routed database of ECO_FROM, written as the variant ECO_VARIANT, whose final report and
+# GDS the flow then makes
+ECO_FROM ?= base
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/coboconk_rrg/$(ECO_VARIANT)
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(WORK_HOME)/results/ihp-sg13g2/coboconk_rrg/$(ECO_FROM)/6_final.odb \
+	  $(WORK_HOME)/results/ihp-sg13g2/coboconk_rrg/$(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
+	rm -f $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+.PHONY: eco
+
+# A small layout picture of a database for the run records
+PICTURE_ODB ?= $(RESULTS)/6_final.odb
+PICTURE ?= build/layout.png
+layout-picture:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture \
+	  PICTURE_ODB=$(abspath $(PICTURE_ODB)) PICTURE=$(abspath $(PICTURE))
+
+.PHONY: layout-picture
+
 # Global route alone, ahead of detailed routing
 globalroute:
 	$(ORFS) grt

@@ -400,9 +400,9 @@ An earlier floorplan put banks 0 to 5 around the centre band and the constants c
 Clock tree
 ----------
 
-The core tree starts with a buffered trunk from the southwest corner along the centre band, with a tap into each bank channel. The trunk runs on Metal5 with a wide non-default rule, and the clock gates sit at the taps. Clock tree synthesis then builds only a local tree below each tap. By estimate a repeated trunk costs about 0.2 ns/mm on Metal5 with the wide rule, against 0.45 ns/mm with the platform's clock RC. The farthest bank is 3.6 to 4.0 mm from the corner along the trunk and its taps, so the trunk takes about 0.8 ns. That leaves about 2 ns for the entry buffer, the tap and gate, and three or four levels below the gate at the kit's fanout limit of 8. The platform's clock RC would spend 1.6 to 1.8 ns on the trunk alone. The targets are 3.0 ns of insertion and 0.6 ns of skew per domain, and SRAM clock pins are on the same tree as the flops.
+The core clock enters at the southwest corner, and the tree builder makes one tree from there for the flops and clock gates, with leaves of at most 8 sinks (the kit's fanout limit) and buffers at most 300 um apart. The three levels nearest each clock port carry a rule of double width and spacing; the branches below keep the default rule, because on them the wide rule took so many tracks that global routing never converged. Clock nets route on Metal3 to Metal5. SRAM clock pins are taken off before the tree is built and hung afterwards on the leaf net of the registers that take the SRAM's output, or on a sibling buffer of that leaf where it is full, so that each SRAM is clocked with its registers. The roots of the gated bank subtrees, which the builder gave 32 loads, are split by location among buffers of 8. By estimate from the placement the core tree's insertion is 2.65 ns at slow and its skew 0.54 ns, against targets of 3.0 ns and 0.6 ns (run middle rows in runs/). Routed figures come from the project's clock check with extracted parasitics.
 
-The control tree is small and sits at the southwest corner. Its root is delayed so that its insertion comes close to the core tree's, because the ctrl-to-core paths would otherwise need hold delay for the whole difference. The link tree covers the east column only.
+The control tree is small and sits at the southwest corner, with an insertion of 0.6 to 0.9 ns at slow by estimate against 2.1 to 2.7 ns for the core tree. Its root is not delayed to match the core's, so the control-to-core paths take their hold margin from delay cells that the repair adds, and the core-to-control paths lose the difference from their setup slack. The link tree covers the east column only.
 
 Power grid
 ----------

@@ -234,7 +234,7 @@ def main():
     if not liberty.is_file():
         stop(f"missing Liberty {liberty}")
 
-    build = Path(os.environ.get("BUILD_DIR") or PROJECT / "build/checks/scanshift")
+    build = Path(os.environ.get("BUILD_DIR") or PROJECT / "build/checks/scanshift").resolve()
     build.mkdir(parents=True, exist_ok=True)
     for stale in ("netlist.v", "chains.tsv", "response.txt", "scanshift.vvp"):
         (build / stale).unlink(missing_ok=True)
