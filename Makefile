@@ -59,7 +59,8 @@ power-sources: floorplan
 signoff: final power-sources
 	@status=0; \
 	$(SIGNOFF) -j $(NUM_CORES) -D results=$(SIGNOFF_RESULTS) --out $(SIGNOFF_OUT) --record || status=1; \
-	SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast.spef \
+	SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  $(MAKE) -k checks checks-fails CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 

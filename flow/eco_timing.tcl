@@ -33,6 +33,13 @@ set block [ord::get_db_block]
 remove_fillers
 set before [cell_state $block]
 global_route -start_incremental
+
+# test_mode is constant in the functional mode, so the repairs skipped its net, which reaches every clock
+# gate and reset synchronizer (5.9 ns of slew on the first routed run). Its drive is repaired with the
+# constant lifted.
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement {*}$::env(PLACEMENT_REACH)

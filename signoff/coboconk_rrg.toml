@@ -45,6 +45,60 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Ports the interface specification leaves unused
+[[allow]]
+what = "unread_input"
+names = [
+  "obj_data[9]",
+  "obj_data[10]",
+  "obj_data[11]",
+  "obj_data[12]",
+  "obj_data[13]",
+  "obj_data[14]",
+  "obj_data[15]",
+  "obj_data[31]",
+  "obj_data[36]",
+  "obj_data[37]",
+  "obj_data[38]",
+  "obj_data[39]",
+  "obj_data[40]",
+  "obj_data[41]",
+  "obj_data[42]",
+  "obj_data[43]",
+  "obj_data[44]",
+  "obj_data[45]",
+  "obj_data[46]",
+  "obj_data[47]",
+  "obj_data[48]",
+  "obj_data[49]",
+  "obj_data[50]",
+  "obj_data[51]",
+  "obj_data[52]",
+  "obj_data[53]",
+  "obj_data[54]",
+  "obj_data[55]",
+  "obj_data[56]",
+  "obj_data[57]",
+  "obj_data[58]",
+  "obj_data[59]",
+  "obj_data[60]",
+  "obj_data[61]",
+  "obj_data[62]",
+  "s_axi_wstrb",
+  "s_axi_awprot",
+  "s_axi_arprot",
+  "s_axi_awaddr[0]",
+  "s_axi_awaddr[1]",
+  "s_axi_araddr[0]",
+  "s_axi_araddr[1]",
+]
+reason = "Reserved trigger bits, byte strobes, protection bits and the byte address bits below a 32-bit register are ignored, as the interface specification defines."
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp"]
+reason = "Writes are answered OKAY or SLVERR, so BRESP[0] is always 0, and reads always OKAY, as the interface specification defines."
+
 # Clock domains
 [[crossing]]
 scheme = "reset"
