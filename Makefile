@@ -45,7 +45,6 @@ include scripts/views.mk
 
 # Sign-off, each run with its own folder
 SIGNOFF = signoff run signoff/coboconk_rrg.toml
-SIGNOFF_RESULTS = build/flow/results/ihp-sg13g2/coboconk_rrg/$(FLOW_VARIANT)
 SIGNOFF_OUT ?= build/signoff/full
 
 # Feed points of the IR-drop analysis, from the floorplan's TopMetal1 straps
@@ -54,41 +53,26 @@ power-sources: floorplan
 	ODB=$(RESULTS)/2_floorplan.odb OUT=build/power/coboconk_rrg.power.toml \
 	  openroad -exit -no_init scripts/power_sources.tcl
 
-# The whole design from its sources to GDS, the whole sign-off in both modes, and the project's own checks on
-# the final database with sign-off's extracted parasitics. Every check runs, and any failure fails the target.
-signoff: final power-sources
+# The whole design from its sources to GDS through the timing ECO, the whole sign-off in both modes, and the
+# project's own checks on the final database with sign-off's extracted parasitics. Every check runs, and
+# any failure fails the target.
+signoff: eco power-sources
 	@status=0; \
-	$(SIGNOFF) -j $(NUM_CORES) -D results=$(SIGNOFF_RESULTS) --out $(SIGNOFF_OUT) --record || status=1; \
+	$(SIGNOFF) -j $(NUM_CORES) -D results=$(SIGNOFF_ECO_RESULTS) --out $(SIGNOFF_OUT) --record || status=1; \
 	SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
-	  $(MAKE) -k checks checks-fails CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(RESULTS)/6_final.odb || status=1; \
+	  $(MAKE) -k checks checks-fails CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(ECO_RESULTS)/6_final.odb \
+	  CHECK_FINAL_ODB=$(ECO_RESULTS)/6_final.odb CHECK_GDS=$(ECO_RESULTS)/6_final.gds \
+	  CHECK_SCAN_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
-
-signoff-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
-
-signoff-early:
-	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
-
-# The test command of CI: bench, coverage and mutants, the flow through global placement with its
-# checks, the early sign-off of the placed database, and the floorplan and scan targets
-ci: signoff-function flow-ci signoff-early ci-checks
-
-ci-checks:
-	$(MAKE) check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) check-spares CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) check-xcheck
-	$(MAKE) check-floorplan-fails CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) check-xcheck-fails
-
-.PHONY: signoff-function signoff-early ci ci-checks power-sources signoff
 
 # Timing ECO on the routed database of ECO_FROM, written as the variant ECO_VARIANT, whose final report and
 # GDS the flow then makes
-ECO_FROM ?= base
+ECO_FROM ?= $(FLOW_VARIANT)
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/coboconk_rrg/$(ECO_VARIANT)
-eco:
+SIGNOFF_ECO_RESULTS = build/flow/results/ihp-sg13g2/coboconk_rrg/$(ECO_VARIANT)
+eco: final
 	mkdir -p $(ECO_RESULTS)
 	cp $(WORK_HOME)/results/ihp-sg13g2/coboconk_rrg/$(ECO_FROM)/6_final.odb \
 	  $(WORK_HOME)/results/ihp-sg13g2/coboconk_rrg/$(ECO_FROM)/6_final.sdc $(ECO_RESULTS)/

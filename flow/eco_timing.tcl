@@ -1,6 +1,6 @@
 # Timing ECO on the routed database
-# Setup and hold are repaired against extracted parasitics, and only the nets
-# of moved, resized or new cells are routed again.
+# Setup, hold and electrical misses are repaired against extracted parasitics
+# as sign-off takes them, and the repaired placement is routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -9,8 +9,17 @@ source $::env(TREE_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 define_process_corner -ext_model_index 0 X
 
+# Parasitics at each corner as sign-off takes them: the kit's extraction rules are nominal, and
+# sign-off scales their capacitance by 1.12 for the slow corner and by 0.88 for the fast one.
 proc extracted_timing { label } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  foreach { corner factor } { slow 1.12 fast 0.88 } {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    set spef $::env(RESULTS_DIR)/6_0_eco_$corner.spef
+    write_spef $spef
+    read_spef -corner $corner $spef
+  }
+  file delete $::env(DESIGN_NAME).totCap
   foreach corner {slow fast} {
     puts [format "%s, %s: setup %.3f ns (total %.3f), hold %.3f ns (total %.3f)" $label $corner \
       [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
@@ -18,21 +27,11 @@ proc extracted_timing { label } {
   }
 }
 
-proc cell_state { block } {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $state
-}
-
 extracted_timing "Before the ECO"
 
 # Repair
 set block [ord::get_db_block]
 remove_fillers
-set before [cell_state $block]
-global_route -start_incremental
 
 # test_mode is constant in the functional mode, so the repairs skipped its net, which reaches every clock
 # gate and reset synchronizer (5.9 ns of slew on the first routed run). Its drive is repaired with the
@@ -40,41 +39,56 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design_helper
 set_case_analysis 0 [get_ports test_mode]
+
+# Clock pins with a slow edge
+# Sign-off allows 150 ps of clock-pin slew at typical, which came to about 1.25 times less than at slow on
+# the first routed run. There a few spare flops and one FIFO SRAM hung on long upper nets of the tree with
+# up to 183 ps at typical, so each such pin gets a buffer of its own beside it.
+set slow_pins 0
+foreach pin [all_registers -clock_pins] {
+  if { [get_property $pin slew_max] <= 0.16 } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] -load_pins [list $pin] \
+    -location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]] \
+    -buffer_name clkbuf_eco -net_name clknet_eco
+  incr slow_pins
+}
+puts "ECO: $slow_pins clock pins with a slow edge buffered"
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement {*}$::env(PLACEMENT_REACH)
 
-# Wires of every net on a changed cell are taken out, so that the router lays them again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] &&
-       [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  if { [$net getWire] != "NULL" } {
+# Routing from the repaired placement
+# Every signal wire is laid again. Read back into the router, some wires of the first route counted as
+# non-orthogonal (DRT-1010) and stopped an incremental route, so the ECO routes from its own global route.
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+repair_antennas -iterations 5
+detailed_placement {*}$::env(PLACEMENT_REACH)
 
-# Routing, antenna repair and fill, as in the flow's own stages
+# Detailed routing, antenna repair and fill, as in the flow's own stages
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if { [info exists ::env(OR_SEED)] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_args
-if { [repair_antennas] } {
+set rounds 0
+while { [check_antennas] && $rounds < 5 } {
+  repair_antennas
   detailed_route {*}$route_args
+  incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
