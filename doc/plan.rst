@@ -462,4 +462,4 @@ Synthesis keeps these nets, and the respin only rewires spare cells. Change B, w
 RTL freeze
 ----------
 
-The RTL is not frozen yet.
+The RTL is frozen at commit dbc5b88, whose last change registered the pipeline idle flag after the first clock tree's timing report. The outline is fixed with it: die 2801.28 x 1878.66 um (5.263 mm2), core 2781.12 x 1855.98 um at (10.08, 11.34). From here on an RTL change needs a reason from a report, a review or a failing test, and the misses of the routed design are answered in the layout and by the timing ECO.

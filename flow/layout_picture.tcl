@@ -17,7 +17,7 @@ proc layout_picture { } {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Layers/Metal1" visible false
   gui::set_display_controls "Layers/TopMetal1" visible false
-  save_image -width 640 $::env(PICTURE)
+  save_image -width 480 $::env(PICTURE)
 }
 
 gui::show "layout_picture" false

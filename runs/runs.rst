@@ -47,7 +47,7 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 615,475
      - 2026-12-25-place-base
    * - first tree
-     - (this commit)
+     - b438df4
      - clock tree, global route stopped
      - -0.438
      - -53.7
@@ -56,3 +56,33 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - not routed
      - 713,281
      - 2026-12-25-cts-first
+   * - global route of the first tree
+     - b438df4 (trunk rule only, stopped)
+     - global route, 28 passes
+     - not judged
+     - not judged
+     - not judged
+     - 3,135 vertical after 20 passes
+     - not routed
+     - 713,281
+     - 2026-12-25-route-first-tree
+   * - passages kept clear (r2, r5)
+     - 357fa45 sources before the middle rows
+     - global route
+     - -0.595 at global route (r2)
+     - -24.8
+     - -0.141 (slow), -0.287 (fast) at global route
+     - 2,083 vertical after 15 passes (r5)
+     - not routed
+     - not judged
+     - 2026-12-25-route-passages
+   * - middle rows, clean checkout
+     - 357fa45
+     - GDS, whole sign-off
+     - -0.449 (sign-off, max RC)
+     - -11.59
+     - -0.120 (slow), -0.181 (fast), sign-off
+     - none
+     - 0 router violations, LVS clean
+     - see record
+     - 2026-12-25-middle-rows
