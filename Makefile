@@ -61,8 +61,10 @@ signoff: eco power-sources
 	$(SIGNOFF) -j $(NUM_CORES) -D results=$(SIGNOFF_ECO_RESULTS) --out $(SIGNOFF_OUT) --record || status=1; \
 	SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
-	  $(MAKE) -k checks checks-fails CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(ECO_RESULTS)/6_final.odb \
+	  $(MAKE) -k checks CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(ECO_RESULTS)/6_final.odb \
 	  CHECK_FINAL_ODB=$(ECO_RESULTS)/6_final.odb CHECK_GDS=$(ECO_RESULTS)/6_final.gds \
+	  CHECK_SCAN_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) -k checks-fails CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(ECO_RESULTS)/6_final.odb \
 	  CHECK_SCAN_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 

@@ -27,10 +27,22 @@ proc extracted_timing { label } {
   }
 }
 
+# The first route's antenna diodes go, since every wire is laid again and the router adds its own. Left
+# in, they counted as loads, and the design repair buffered 10 nets for fanout with the smallest buffer,
+# which cost 4.5 ns of setup once routed (first ECO run).
+set block [ord::get_db_block]
+set diodes 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "sg13g2_antennanp" } {
+    odb::dbInst_destroy $inst
+    incr diodes
+  }
+}
+puts "ECO: $diodes antenna diodes of the first route removed"
+
 extracted_timing "Before the ECO"
 
 # Repair
-set block [ord::get_db_block]
 remove_fillers
 
 # test_mode is constant in the functional mode, so the repairs skipped its net, which reaches every clock
@@ -41,12 +53,13 @@ repair_design_helper
 set_case_analysis 0 [get_ports test_mode]
 
 # Clock pins with a slow edge
-# Sign-off allows 150 ps of clock-pin slew at typical, which came to about 1.25 times less than at slow on
-# the first routed run. There a few spare flops and one FIFO SRAM hung on long upper nets of the tree with
-# up to 183 ps at typical, so each such pin gets a buffer of its own beside it.
+# Sign-off allows 150 ps of clock-pin slew at typical. A few spare flops and one FIFO SRAM hung on long
+# upper nets of the tree with up to 183 ps at typical on the first routed run, so each pin over 130 ps at
+# slow gets a buffer of its own beside it. On these wire-bound edges typical came to only 1.0 to 1.25
+# times less than slow, and a threshold of 160 ps left one pin at 156 ps (first ECO run).
 set slow_pins 0
 foreach pin [all_registers -clock_pins] {
-  if { [get_property $pin slew_max] <= 0.16 } {
+  if { [get_property $pin slew_max] <= 0.13 } {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
