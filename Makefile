@@ -68,6 +68,25 @@ signoff: eco power-sources
 	  CHECK_SCAN_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+signoff-early:
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# The test command of CI: bench, coverage and mutants, the flow through global placement with its
+# checks, the early sign-off of the placed database, and the floorplan and scan targets
+ci: signoff-function flow-ci signoff-early ci-checks
+
+ci-checks:
+	$(MAKE) check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-spares CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-xcheck
+	$(MAKE) check-floorplan-fails CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-xcheck-fails
+
+.PHONY: signoff-function signoff-early ci ci-checks power-sources signoff
+
 # Timing ECO on the routed database of ECO_FROM, written as the variant ECO_VARIANT, whose final report and
 # GDS the flow then makes
 ECO_FROM ?= $(FLOW_VARIANT)
