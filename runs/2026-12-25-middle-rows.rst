@@ -40,8 +40,10 @@ Sign-off of the clean checkout
 .. code-block:: text
 
    PASS  lock, rebuilt, design, size, bench, equiv, antenna, crossings, placement, coverage,
-         parasitics, corners, grid, exceptions, sdc, power, gatesim, macros, routing, mutants,
-         ir, rtl, lvs
+         parasitics, corners, grid, constrained, exceptions, sdc, power, gatesim, macros, routing,
+         mutants, ir, rtl, lvs, drc (main and extra rules, 67 minutes), goals
+   N/A   frozen, levels, faults, record
+   SIGNOFF FAIL coboconk_rrg (not signed off): 26 passed; failed: structure, slack, clocks, electrical
    FAIL  structure    4 of 6 items passed
          fail constant_output: 3 constant outputs not listed: s_axi_bresp[0], s_axi_rresp[0], s_axi_rresp[1]
          fail unread_input: 49 unread inputs not listed: obj_data[10], ... and 44 more
@@ -64,3 +66,16 @@ Diagnosis and fixes
 - electrical: the slew is on the ``test_mode`` net, which reaches every clock gate and reset synchronizer. The functional SDC holds it constant, so the flow's repairs skipped it. The placement repair and the ECO now repair its drive with the constant lifted. The capacitance misses are a hold buffer and the FIFO SRAM's read data pins, which the ECO's design repair takes with the extracted parasitics.
 - slack: sign-off scales the kit's nominal extraction by 1.12 for slow and 0.88 for fast, and the flow had repaired against its own estimates. The ECO stage extracts and scales the same way, and reproduced -0.449 ns and -0.120 ns at slow exactly.
 - clocks: a few spare flops and one FIFO SRAM hang on long upper nets of the tree. The ECO gives each clock pin with a slow edge a buffer beside it.
+
+Power in the workload run came to 33.6 mW (``power_mw``), the wire length to 3.53 m.
+
+The project's checks
+--------------------
+
+``make signoff`` then ran the project's checks. Four-state, floorplan, spare cells and TopMetal2 passed, and each failing case failed as it should, except where the run itself was broken:
+
+- The clock check looked for the SPEF files under the wrong names and failed without a figure. Run again on the same database with sign-off's SPEF files, it passed: clk_core skew 0.577 ns and insertion 2.362 ns at slow (0.364 ns and 1.144 ns at fast), clk_ctrl skew 0.319 ns and clk_link 0.059 ns.
+- The scan shift simulation ran its simulator with a relative path and stopped before the first cycle. Run again on the same database, all eight chains shifted clean (5,251 flops, 4,366 cycles).
+- The failing cases of the clock and clock-slew checks inherited the real design's SPEF, and failed for that reason instead of their planted faults. ``make signoff`` now gives the SPEF to the checks of the real design only.
+
+Both faults of the run were fixed in the next commits.

@@ -86,3 +86,13 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations, LVS clean
      - see record
      - 2026-12-25-middle-rows
+   * - timing ECO, first run
+     - 021f219 script before the diode removal
+     - ECO routed, electrical and clocks judged
+     - -4.476 (ECO's scaled extraction)
+     - -2,210
+     - +0.146 (slow), -0.062 (fast)
+     - none
+     - 0 router violations
+     - see record
+     - 2026-12-25-eco-timing

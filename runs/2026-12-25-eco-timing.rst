@@ -1,0 +1,30 @@
+Timing ECO on the routed database
+=================================
+
+The ECO stage (``make eco``, ``flow/eco_timing.tcl``) works on the routed database of the middle rows run. It extracts with the kit's nominal rules, scales the capacitance by 1.12 for slow and 0.88 for fast as sign-off does, and reads one SPEF per corner. On the clean checkout's database this reproduced sign-off's worst setup slack at slow exactly:
+
+.. code-block:: text
+
+   Before the ECO, slow: setup -0.449 ns (total -11.783), hold -0.120 ns (total -0.585)
+   Before the ECO, fast: setup 3.218 ns (total 0.000), hold -0.211 ns (total -8.251)
+
+It then repairs the ``test_mode`` net with its constant lifted, buffers clock pins with a slow edge, repairs setup and hold, and routes the repaired placement again from a global route of its own. An incremental route stopped on wires of the first route that the router read back as non-orthogonal (DRT-1010 on 80 wires), so every signal wire is laid again.
+
+First run
+---------
+
+Design repair found 10 fanout violations, all on nets whose loads included the first route's 1,088 antenna diodes, and buffered them with ``sg13g2_buf_1`` on the strength of wire-load estimates. Setup repair resized 23 cells to +0.003 ns, and hold repair added 385 buffers. Once routed again, the chain sweeper's ``entry_valid`` fanout ran through two of those buffers at 0.28 and 0.50 pF:
+
+.. code-block:: text
+
+   After the ECO, slow: setup -4.476 ns (total -2209.949), hold 0.146 ns (total 0.000)
+   After the ECO, fast: setup 3.117 ns (total 0.000), hold -0.062 ns (total -0.141)
+
+Sign-off on that database (electrical and clocks only) showed the ``test_mode`` slew gone (634 pins over down to 47, all behind the new buffers) and one clock pin left at 156 ps at typical.
+
+Fixes: the old antenna diodes are removed before the repairs, since the router adds its own, and the clock-pin threshold went from 160 to 130 ps at slow.
+
+Second run
+----------
+
+With the diodes removed, design repair found 6 slew, 1 fanout and 12 capacitance violations and added 14 buffers; setup repair resized 22 cells and hold repair added 398 buffers. The route reached 0 violations, and the run then stopped on a Tcl error at the antenna loop: the script had been edited while it ran, and OpenROAD reads its script as it goes. It was started again without changes.

@@ -4,7 +4,7 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 ![routed layout](runs/2026-12-25-middle-rows.png)
 
-The design is **not signed off**. It is routed to GDS on its floorplan, and `make signoff` has run from a clean checkout to a whole sign-off verdict in both modes: SIGNOFF FAIL on structure, electrical, slack and clocks, with routing, LVS, IR drop, equivalence and the gate-level bench passing. The timing ECO that answers those misses is described under "What is closed and what is open".
+The design is **not signed off**. It is routed to GDS on its floorplan, and `make signoff` has run from a clean checkout (commit 357fa45) to a whole sign-off verdict in both modes: SIGNOFF FAIL, with 26 checks passing, among them routing, DRC, LVS, IR drop, equivalence and the gate-level bench, and four failing: structure, electrical, slack and clocks. The timing ECO that answers the last three is described under "What is closed and what is open".
 
 ## Targets and results
 
@@ -18,17 +18,20 @@ Figures come from the clean-checkout `make signoff` of commit 357fa45 (run `midd
 | event at 400 kHz | at most 293 cycles | 280 | bench, latency monitor |
 | setup at slow, 5% OCV, extracted | met | -0.449 ns, 83 endpoints (miss) | sign-off, middle rows |
 | hold at slow and fast, extracted | met | -0.120 ns at slow, -0.181 ns at fast (miss) | sign-off, middle rows |
-| clock skew per domain | at most 0.6 ns | clk_core 0.538 ns, clk_ctrl 0.235, clk_link 0.089 at slow (estimates) | check-clocktree on the tree of r7 |
-| core insertion delay | at most 3.0 ns | 2.653 ns at slow, 1.566 ns at fast (estimates) | check-clocktree on the tree of r7 |
+| clock skew per domain | at most 0.6 ns | clk_core 0.577 ns, clk_ctrl 0.319, clk_link 0.059 at slow; 0.364, 0.202, 0.043 at fast | check-clocktree with sign-off's SPEF, middle rows |
+| core insertion delay | at most 3.0 ns | 2.362 ns at slow, 1.144 ns at fast | check-clocktree with sign-off's SPEF, middle rows |
+| clock-pin slew | at most 150 ps at typical | 183 ps at 4 of 5,251 pins (miss) | sign-off clocks, middle rows |
+| slew, capacitance, fanout | within the kit's limits | test_mode net up to 6.3 ns of slew, 11 pins over capacitance (miss) | sign-off electrical, middle rows |
 | static IR drop | at most 3% per rail | pass | sign-off ir, middle rows |
 | starting utilization | 52% | 51.8% at the floorplan | check-floorplan |
 | outline | about 1.5:1, rectangular | 1.491:1, 2801.28 x 1878.66 um die (5.263 mm2) | check-floorplan |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation | sign-off routing, middle rows |
 | power grid | Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape | check-floorplan |
-| spare cells | 2% of cell area, within 150 um | 1.86%, 142 um worst distance | check-spares on r7 |
-| scan | every flop in a chain, shift simulated | 8 chains, 5,251 flops, all shift clean | check-scanshift on the tree of r7 |
+| spare cells | 2% of cell area, within 150 um | 1.86%, 142 um worst distance | check-spares, middle rows |
+| scan | every flop in a chain, shift simulated | 8 chains, 5,251 flops, all shift clean | check-scanshift on the routed database, middle rows |
+| power in the workload | reported | 33.6 mW | sign-off power, middle rows |
 | LVS | clean | pass | sign-off lvs, middle rows |
-| DRC | clean | see runs/ | sign-off drc |
+| DRC | clean, no waiver | pass (main and extra rules) | sign-off drc, middle rows |
 | metal-only respin | both revisions signed off, empty XOR | not started | |
 
 Cell count: the size check counts 26,236 logic cells without buffers and ties. LANES is 8, the largest accepted value and the one nearest the specification's estimate of 31,000 cells. The locked limits give a planned size of 62,000 cells, twice that estimate; signoff/pending lists it.
@@ -39,7 +42,7 @@ RTL freeze: the RTL was frozen at commit dbc5b88 (the registered idle flag, from
 
 Closed: the interface specification, the plan and its review table (R1 to R19), the RTL of every unit at full size, the self-checking testbench with its reference model (12 runs), coverage and mutants, equivalence of the final netlist with the synthesis netlist and the RTL, the gate-level bench on both netlists, the functional and scan constraints, the floorplan with middle rows, pins, power grid, scan replacement and stitching, spare cells, the clock tree within its skew and insertion targets by estimate, routing with no router violation, antennas, LVS, static IR drop, clock-domain crossings, and the project's checks of the targets that sign-off does not measure.
 
-Open, with the ECO stage (`make eco`, now part of `make signoff`) as the answer: setup and hold (sign-off scales the kit's nominal extraction by 1.12 and 0.88, which the flow's own repairs did not see), the slew of the `test_mode` net and a few capacitance misses, and four clock pins over 150 ps of slew at typical. The structure check's unused ports are now listed with their reason. The DRC result and the ECO's sign-off are in runs/ as they come in. The metal-only respin has not started.
+Open, each in signoff/pending with its figure, with the ECO stage (`make eco`, now part of `make signoff`) as the answer: setup and hold (sign-off scales the kit's nominal extraction by 1.12 and 0.88, which the flow's own repairs did not see), the slew of the `test_mode` net and a few capacitance misses, and four clock pins over 150 ps of slew at typical. The ECO's first run repaired the `test_mode` net but broke setup by buffering nets that only the old antenna diodes made too wide; its fix and the later runs are in runs/2026-12-25-eco-timing.rst. The ECO is not yet signed off. The structure check's unused ports are now listed with their reason, and structure passes on the routed database. The metal-only respin has not started.
 
 Known weaknesses: three mutants survive. An inverted test enable of a clock gate only keeps the gate open, which changes nothing at the ports in functional mode. A region readback register that reloads every cycle cannot change while the trigger input is held. A lost read-ahead in the link side of the FIFO only moves the stall point by one word, which the specification's 8 to 17 free words allow. The control tree's root is not delayed to match the core tree, so control-to-core paths take their hold margin from delay cells. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. The functional SDC that the views carry sources the sign-off tool's `sdc.tcl` for its port budgets.
 
