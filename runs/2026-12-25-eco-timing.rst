@@ -28,3 +28,17 @@ Second run
 ----------
 
 With the diodes removed, design repair found 6 slew, 1 fanout and 12 capacitance violations and added 14 buffers; setup repair resized 22 cells and hold repair added 398 buffers. The route reached 0 violations, and the run then stopped on a Tcl error at the antenna loop: the script had been edited while it ran, and OpenROAD reads its script as it goes. It was started again without changes.
+
+Third run
+---------
+
+The same script, started again unchanged (10 threads). It removed the 1,088 old diodes, buffered 25 clock pins with a slow edge, found 6 slew, 1 fanout and 12 capacitance violations in design repair, resized 22 cells for setup and added 412 hold buffers. The new route reached 0 violations, and four rounds of antenna repair left none.
+
+.. code-block:: text
+
+   After the ECO, slow: setup -1.166 ns (total -71.647), hold 0.144 ns (total 0.000)
+   After the ECO, fast: setup 3.233 ns (total 0.000), hold -0.045 ns (total -0.112)
+
+Hold at slow is met and fast is within 0.05 ns, but setup came out 0.72 ns worse than before the ECO. The worst endpoints are the registered idle flag (-1.17 ns), which gathers every bank's busy flag, and the compactor's FIFO word and slot registers (-1.07 to -0.84 ns). The repairs were computed on the first route's parasitics, with wire-load estimates for every new net, and the route from scratch then laid other wires on those long nets, so the setup repair's 0.45 ns was not kept and more was lost.
+
+Next: keep the first route and route only the changed nets (destroying the wires of the nets that the router reads back as non-orthogonal as well), and follow the routed ECO with a second repair against the new extraction. The clean checkout's routed database stays the best one, and its figures stand in the README and in runs/signoff.csv.

@@ -96,3 +96,13 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations
      - see record
      - 2026-12-25-eco-timing
+   * - timing ECO, third run
+     - 63c878b (10 threads)
+     - ECO routed, final report
+     - -1.166 (ECO's scaled extraction)
+     - -71.6
+     - +0.144 (slow), -0.045 (fast)
+     - none
+     - 0 router violations, no antenna violation
+     - see record
+     - 2026-12-25-eco-timing
