@@ -4,7 +4,7 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 ![routed layout](runs/2026-12-25-middle-rows.png)
 
-The design is **not signed off**. It is routed to GDS on its floorplan, and `make signoff` has run from a clean checkout (commit 357fa45) to a whole sign-off verdict in both modes: SIGNOFF FAIL, with 26 checks passing, among them routing, DRC, LVS, IR drop, equivalence and the gate-level bench, and four failing: structure, electrical, slack and clocks. The timing ECO that answers the last three is described under "What is closed and what is open".
+The design is **not signed off**. It is routed to GDS on its floorplan, and `make signoff` has run from a clean checkout (commit 357fa45) to a whole sign-off verdict in both modes: SIGNOFF FAIL, with 26 checks passing, among them routing, DRC, LVS, IR drop, equivalence and the gate-level bench, and four failing: structure, electrical, slack and clocks. A timing ECO stage for the last three exists but does not yet improve on the flow; see "What is closed and what is open".
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ RTL freeze: the RTL was frozen at commit dbc5b88 (the registered idle flag, from
 
 Closed: the interface specification, the plan and its review table (R1 to R19), the RTL of every unit at full size, the self-checking testbench with its reference model (12 runs), coverage and mutants, equivalence of the final netlist with the synthesis netlist and the RTL, the gate-level bench on both netlists, the functional and scan constraints, the floorplan with middle rows, pins, power grid, scan replacement and stitching, spare cells, the clock tree within its skew and insertion targets by estimate, routing with no router violation, antennas, LVS, static IR drop, clock-domain crossings, and the project's checks of the targets that sign-off does not measure.
 
-Open, each in signoff/pending with its figure, with the ECO stage (`make eco`, now part of `make signoff`) as the answer: setup and hold (sign-off scales the kit's nominal extraction by 1.12 and 0.88, which the flow's own repairs did not see), the slew of the `test_mode` net and a few capacitance misses, and four clock pins over 150 ps of slew at typical. The ECO's first run repaired the `test_mode` net but broke setup by buffering nets that only the old antenna diodes made too wide; its fix and the later runs are in runs/2026-12-25-eco-timing.rst. The ECO is not yet signed off. The structure check's unused ports are now listed with their reason, and structure passes on the routed database. The metal-only respin has not started.
+Open, each in signoff/pending with its figure: setup and hold (sign-off scales the kit's nominal extraction by 1.12 and 0.88, which the flow's own repairs did not see), the slew of the `test_mode` net and a few capacitance misses, and four clock pins over 150 ps of slew at typical. The placement repair now repairs the `test_mode` net, and the structure check's unused ports are listed with their reason (structure passes on the routed database); neither has been through a whole flow run yet. The timing ECO (`make eco`) extracts and scales as sign-off does and reproduced its slack exactly, but its third run, which routes the repaired placement again from scratch, met hold at slow (fast -0.045 ns) and lost 0.72 ns of setup (-1.166 ns at slow), so `make signoff` leaves it out and signs off the flow's own routed database. runs/2026-12-25-eco-timing.rst has the runs and the next steps. The metal-only respin has not started.
 
 Known weaknesses: three mutants survive. An inverted test enable of a clock gate only keeps the gate open, which changes nothing at the ports in functional mode. A region readback register that reloads every cycle cannot change while the trigger input is held. A lost read-ahead in the link side of the FIFO only moves the stall point by one word, which the specification's 8 to 17 free words allow. The control tree's root is not delayed to match the core tree, so control-to-core paths take their hold margin from delay cells. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. The functional SDC that the views carry sources the sign-off tool's `sdc.tcl` for its port budgets.
 
@@ -54,12 +54,12 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants, the flow through global placement with its checks, the early sign-off of the placed database, the floorplan, scan and four-state checks, and their failures on bad inputs |
 | `make place`, `make cts`, `make route`, `make final` | the flow stage by stage (results in build/flow) |
-| `make eco` | the timing ECO on the routed database, written as the variant `eco` |
-| `make signoff` | the flow to GDS, the ECO, `signoff run signoff/coboconk_rrg.toml` in both modes, and the project's checks with their failing cases |
+| `make eco` | the timing ECO on the routed database, written as the variant `eco` (not yet part of `make signoff`) |
+| `make signoff` | the flow to GDS, `signoff run signoff/coboconk_rrg.toml` in both modes, and the project's checks with their failing cases |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
 | `make views` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) |
 
-CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps. `make signoff` takes about three hours on 8 threads and runs outside CI.
+CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps. `make signoff` took 2 hours 25 minutes on 8 threads from a clean checkout (67 minutes of it the DRC with the extra rules, which it now leaves out as a release run does) and runs outside CI.
 
 ## Layout of the repository
 
