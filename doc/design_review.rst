@@ -55,12 +55,12 @@ The plan was reviewed by working concrete cases through it and recomputing its b
    * - R9
      - With the platform's clock RC the core tree's insertion came to 2.8 to 3.0 ns by estimate, with no room for the derate.
      - minor
-     - The trunk runs on Metal5 with a wide non-default rule, and the clock gates sit at the taps.
-     - placement and clock-tree timing in the run records
+     - The tree's three levels nearest the port carry a rule of double width and spacing, and clock nets route on Metal3 to Metal5. With the middle rows no branch detours around an edge row, and the routed tree came to 2.362 ns of insertion at slow.
+     - the clock check with sign-off's SPEF, run middle rows
    * - R10
      - A band-facing row with a constants copy and two banks left 193 um for all pin channels and passages.
      - minor
-     - Three banks in each band-facing row, and one constants copy and one bank in each outer row, with a passage at the west end.
+     - Three banks in each band-facing row, and one constants copy and one bank in each outer row, with a passage at the west end. The middle rows of R19 replaced this arrangement.
      - placement and clock-tree timing in the run records
    * - R11
      - Only a run's first group was taken to be short. A run of 10 from 0x100 ends in a group of two, and a full mask would write six windows too many.

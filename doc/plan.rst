@@ -400,14 +400,14 @@ An earlier floorplan put banks 0 to 5 around the centre band and the constants c
 Clock tree
 ----------
 
-The core clock enters at the southwest corner, and the tree builder makes one tree from there for the flops and clock gates, with leaves of at most 8 sinks (the kit's fanout limit) and buffers at most 300 um apart. The three levels nearest each clock port carry a rule of double width and spacing; the branches below keep the default rule, because on them the wide rule took so many tracks that global routing never converged. Clock nets route on Metal3 to Metal5. SRAM clock pins are taken off before the tree is built and hung afterwards on the leaf net of the registers that take the SRAM's output, or on a sibling buffer of that leaf where it is full, so that each SRAM is clocked with its registers. The roots of the gated bank subtrees, which the builder gave 32 loads, are split by location among buffers of 8. By estimate from the placement the core tree's insertion is 2.65 ns at slow and its skew 0.54 ns, against targets of 3.0 ns and 0.6 ns (run middle rows in runs/). Routed figures come from the project's clock check with extracted parasitics.
+The core clock enters at the southwest corner, and the tree builder makes one tree from there for the flops and clock gates, with leaves of at most 8 sinks (the kit's fanout limit) and buffers at most 300 um apart. The three levels nearest each clock port carry a rule of double width and spacing; the branches below keep the default rule, because on them the wide rule took so many tracks that global routing never converged. Clock nets route on Metal3 to Metal5. SRAM clock pins are taken off before the tree is built and hung afterwards on the leaf net of the registers that take the SRAM's output, or on a sibling buffer of that leaf where it is full, so that each SRAM is clocked with its registers. The roots of the gated bank subtrees, which the builder gave 32 loads, are split by location among buffers of 8. On the routed design, with sign-off's extracted parasitics, the core tree's insertion is 2.362 ns at slow and its skew 0.577 ns, against targets of 3.0 ns and 0.6 ns (run middle rows in runs/).
 
 The control tree is small and sits at the southwest corner, with an insertion of 0.6 to 0.9 ns at slow by estimate against 2.1 to 2.7 ns for the core tree. Its root is not delayed to match the core's, so the control-to-core paths take their hold margin from delay cells that the repair adds, and the core-to-control paths lose the difference from their setup slack. The link tree covers the east column only.
 
 Power grid
 ----------
 
-The grid has Metal1 rails along the rows, horizontal Metal5 straps and vertical TopMetal1 straps, which are the block's supply pins. TopMetal2 is the chip's and is not used. The Metal5 straps cross the vertical Metal4 supply pins of the banks and constants copies and connect to them with vias. The region and FIFO pairs are turned, and their Metal4 pins run east to west, parallel to Metal5. There the TopMetal1 straps cross them, and the grid connects TopMetal1 to Metal4 through a via stack. The macros' ``VDD!`` and ``VDDARRAY!`` pins connect to VDD and ``VSS!`` to VSS. Metal5 is also the top signal layer and the clock trunk's layer, and the strap pitch leaves it enough tracks.
+The grid has Metal1 rails along the rows, horizontal Metal5 straps and vertical TopMetal1 straps, which are the block's supply pins. TopMetal2 is the chip's and is not used. The Metal5 straps cross the vertical Metal4 supply pins of the banks and constants copies and connect to them with vias. The region and FIFO pairs are turned, and their Metal4 pins run east to west, parallel to Metal5. There the TopMetal1 straps cross them, and the grid connects TopMetal1 to Metal4 through a via stack. The macros' ``VDD!`` and ``VDDARRAY!`` pins connect to VDD and ``VSS!`` to VSS. Metal5 is also the top signal layer and carries much of the clock tree, and the strap pitch leaves it enough tracks.
 
 The static IR drop must stay within 3% on each rail. It is judged with feed points where the chip's TopMetal2 grid meets our TopMetal1 straps.
 
