@@ -108,6 +108,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extracted_timing "After the ECO"
+# The database is written ahead of the last extraction, which drops the router's patches: written after
+# it, the third ECO run showed 9,800 minimum-area markers at sign-off's routing check
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+extracted_timing "After the ECO"

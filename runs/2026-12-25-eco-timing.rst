@@ -42,3 +42,20 @@ The same script, started again unchanged (10 threads). It removed the 1,088 old 
 Hold at slow is met and fast is within 0.05 ns, but setup came out 0.72 ns worse than before the ECO. The worst endpoints are the registered idle flag (-1.17 ns), which gathers every bank's busy flag, and the compactor's FIFO word and slot registers (-1.07 to -0.84 ns). The repairs were computed on the first route's parasitics, with wire-load estimates for every new net, and the route from scratch then laid other wires on those long nets, so the setup repair's 0.45 ns was not kept and more was lost.
 
 Next: keep the first route and route only the changed nets (destroying the wires of the nets that the router reads back as non-orthogonal as well), and follow the routed ECO with a second repair against the new extraction. The clean checkout's routed database stays the best one, and its figures stand in the README and in runs/signoff.csv.
+
+Sign-off of the third run (partial at landing)
+----------------------------------------------
+
+``signoff run`` on the ECO's database (variant ``r7eco``, which has no synthesis netlist or built feed-point file of its own, so size, equivalence, gate-level simulation and rebuilt could not run) gave, as far as it had come at landing:
+
+.. code-block:: text
+
+   PASS  lock, design, structure, bench, placement, crossings, parasitics, grid, corners, antenna,
+         coverage, macros, constrained, exceptions, sdc, power, ir, mutants, rtl
+   FAIL  clocks     22 of 23 items passed
+         fail pending/slew/*: nothing fails under the pending row coboconk_rrg:clocks:slew/*: remove the row
+   FAIL  routing    5 of 10 items passed
+         fail rules/Min_Area/Metal2: 7620 ..., rules/Min_Area/Metal3: 1535, rules/Min_Area/Metal4: 653,
+              rules/Metal_Spacing/Metal2: 3, rules/NS_Metal/Metal2: 1
+
+The clock-pin buffers cleared every clock-slew miss, and structure passed with the listed ports. The minimum-area markers come from the script itself: it wrote the database after its last extraction, which drops the router's patches, as sign-off's notes on routing say. The script now writes the database first. Slack and electrical had not been reported at landing; by the ECO's own extraction setup is -1.166 ns at slow.
