@@ -54,7 +54,8 @@ power-sources: floorplan
 	  openroad -exit -no_init scripts/power_sources.tcl
 
 # The whole design from its sources to GDS, the timing ECO on the routed database, the whole sign-off in both
-# modes, and the project's own checks on the ECO's database with sign-off's extracted parasitics. Every check
+# modes, and the project's own checks on the ECO's database with sign-off's extracted parasitics (the floorplan
+# check reads the placed database, whose utilization it judges). Every check
 # runs, and any failure fails the target.
 SIGNOFF_RESULTS = build/flow/results/ihp-sg13g2/coboconk_rrg/$(ECO_VARIANT)
 SIGNOFF_ODB = $(ECO_RESULTS)/6_final.odb
@@ -64,7 +65,7 @@ signoff: eco power-sources
 	SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  $(MAKE) -k checks CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(SIGNOFF_ODB) CHECK_FINAL_ODB=$(SIGNOFF_ODB) \
-	  CHECK_SCAN_ODB=$(SIGNOFF_ODB) CHECK_GDS=$(ECO_RESULTS)/6_final.gds || status=1; \
+	  CHECK_SCAN_ODB=$(SIGNOFF_ODB) CHECK_SPARE_ODB=$(SIGNOFF_ODB) CHECK_GDS=$(ECO_RESULTS)/6_final.gds || status=1; \
 	$(MAKE) -k checks-fails CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(SIGNOFF_ODB) CHECK_FINAL_ODB=$(SIGNOFF_ODB) \
 	  CHECK_SCAN_ODB=$(SIGNOFF_ODB) CHECK_GDS=$(ECO_RESULTS)/6_final.gds || status=1; \
 	exit $$status

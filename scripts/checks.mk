@@ -3,6 +3,7 @@
 CHECK_RESULTS ?= $(or $(RESULTS),build/flow/results/ihp-sg13g2/coboconk_rrg/base)
 CHECK_ODB ?= $(CHECK_RESULTS)/3_place.odb
 CHECK_FLOORPLAN_ODB ?= $(CHECK_RESULTS)/2_floorplan.odb
+CHECK_SPARE_ODB ?= $(CHECK_ODB)
 CHECK_NETLIST ?= $(CHECK_RESULTS)/1_2_yosys.v
 CHECK_TREE_ODB ?= $(CHECK_RESULTS)/4_cts.odb
 CHECK_FINAL_ODB ?= $(CHECK_RESULTS)/6_final.odb
@@ -38,7 +39,7 @@ check-floorplan:
 	ODB=$(CHECK_ODB) FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) $(CHECK_OPENROAD) scripts/floorplan.tcl
 
 check-spares:
-	ODB=$(CHECK_ODB) MAP=$(CHECK_BUILD)/spare_cells.tsv $(CHECK_OPENROAD) scripts/spares.tcl
+	ODB=$(CHECK_SPARE_ODB) MAP=$(CHECK_BUILD)/spare_cells.tsv $(CHECK_OPENROAD) scripts/spares.tcl
 
 check-clocktree:
 	ODB=$(CHECK_TREE_ODB) SPEF=$(CHECK_SPEF) $(CHECK_OPENROAD) scripts/clocktree.tcl

@@ -50,16 +50,58 @@ set map_file [file join $project build checks spare_cells.tsv]
 if { [info exists ::env(MAP)] && $::env(MAP) != "" } {
   set map_file $::env(MAP)
 }
+# A spare is in use once one of its logic inputs leaves the cluster's tie cells. The scan pins of a
+# spare flop are stitched into a chain from the start, and its clock and reset pins are wired, so
+# only D counts there. The use column names the net that the cell then drives.
+proc spare_use { inst } {
+  set tied_pins {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getIoType] != "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}
+         || [$mterm getName] in {CLK SCD SCE RESET_B} } {
+      continue
+    }
+    set net [$iterm getNet]
+    set tied 0
+    if { $net != "NULL" } {
+      foreach driver [$net getITerms] {
+        if { [$driver isOutputSignal] && [regexp {^spare_\d+_tie\d+$} [[$driver getInst] getName]] } {
+          set tied 1
+        }
+      }
+    }
+    if { !$tied } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          return "used, drives [[$output getNet] getName]"
+        }
+      }
+      return "used, output open"
+    }
+  }
+  return free
+}
+
 file mkdir [file dirname $map_file]
 set map [open $map_file w]
-puts $map "cluster\tx_um\ty_um\tcell\tmaster"
+puts $map "cluster\tx_um\ty_um\tcell\tmaster\tuse"
+set used {}
 foreach entry [lsort -integer -index 0 $spares] {
   lassign $entry cluster inst
   lassign [$inst getLocation] x y
-  puts $map [format "%d\t%.2f\t%.2f\t%s\t%s" $cluster [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
-    [$inst getName] [[$inst getMaster] getName]]
+  if { [regexp {_tie\d+$} [$inst getName]] } {
+    set use tie
+  } else {
+    set use [spare_use $inst]
+  }
+  if { [string match used* $use] } {
+    lappend used [$inst getName]
+  }
+  puts $map [format "%d\t%.2f\t%.2f\t%s\t%s\t%s" $cluster [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
+    [$inst getName] [[$inst getMaster] getName] $use]
 }
 close $map
+check_result spare_map NOTE "[llength $spares] cells in $map_file, [llength $used] in use: [join $used {, }]"
 
 # Area share
 set share [expr { 100.0 * $spare_area / $cell_area }]
