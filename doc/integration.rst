@@ -104,7 +104,7 @@ Test
 Hand-off views
 --------------
 
-``make views`` writes the views of the block into ``build/views/`` from the final routed database of the run chosen with ``FLOW_VARIANT`` and checks them at the end, and ``make views-check`` checks them again. The Liberty models and SPEF are written at three corners: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM models at -55 C). Each corner is written in an OpenROAD session of its own, and ``make -j4 views`` runs the sessions side by side.
+``make views`` writes the views of the base revision into ``build/views/`` from the timing ECO's routed database and checks them at the end, and ``make views-check`` checks them again. ``make respin-views`` writes those of revision B, the metal-only respin, into ``build/views/respin/`` from the respin's database. The Liberty models and SPEF are written at three corners: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM models at -55 C). Each corner is written in an OpenROAD session of its own, and ``make -j4 views`` runs the sessions side by side.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,9 @@ Hand-off views
      - parasitics extracted from the routed block
    * - ``coboconk_rrg_func.sdc``, ``coboconk_rrg_scan.sdc``
      - constraints of the functional and scan shift modes
+   * - ``coboconk_rrg.spares.tsv``
+     - spare-cell map: cluster, place, instance, cell and use of every spare and tie cell
 
-The timing models describe the functional mode, with ``test_mode`` and ``scan_en`` low and the clock tree propagated. Their arcs start from an ideal edge at each port, so the chip's own drivers are timed at the top and not twice. Setup and hold checks are single values, and clock-to-output delays are tables over the output load. Reserved inputs (``obj_data`` bits [15:9], [31] and [62:36], ``s_axi_wstrb``, ``s_axi_awprot``, ``s_axi_arprot`` and address bits [1:0]) reach no cell and carry no arcs. The kit has one set of extraction rules, so the SPEF is the same at every corner. VDD and VSS appear in the models as input pins without arcs. The functional SDC sources the sign-off tool's ``sdc.tcl`` for its port budgets, so a chip flow without that tool needs the budgets as numbers, which the Liberty models already carry.
+The timing models describe the functional mode, with ``test_mode`` and ``scan_en`` low and the clock tree propagated. Their arcs start from an ideal edge at each port, so the chip's own drivers are timed at the top and not twice. Setup and hold checks are single values, and clock-to-output delays are tables over the output load. Reserved inputs (``obj_data`` bits [15:9], [31] and [62:36], ``s_axi_wstrb``, ``s_axi_awprot``, ``s_axi_arprot`` and address bits [1:0]) reach no cell and carry no arcs. The kit has one set of nominal extraction rules. As sign-off does, the views scale its capacitances by 1.12 at slow and by 0.88 at fast, so the three SPEF files differ only in capacitance. VDD and VSS appear in the models as input pins without arcs. The functional SDC sources the sign-off tool's ``sdc.tcl`` for its port budgets, so a chip flow without that tool needs the budgets as numbers, which the Liberty models already carry.
 
 The spare-cell map with the respin's use of it follows with the respin.

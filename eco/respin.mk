@@ -11,7 +11,7 @@ RESPIN_SIGNOFF = signoff run signoff/coboconk_rrg_respin.toml -D build=$(RESPIN_
   -D base=$(RESPIN_BASE_RESULTS) -D results=$(RESPIN_RESULTS)
 
 .PHONY: respin-rtl respin-synth respin respin-xor respin-xor-fails respin-xor-empty-fails respin-xor-cases
-.PHONY: respin-equiv respin-signoff
+.PHONY: respin-equiv respin-signoff respin-views
 
 # Patched RTL, and the design description that takes it in place of the base's file
 respin-rtl:
@@ -76,3 +76,8 @@ respin-equiv: respin-rtl
 
 respin-signoff: respin-rtl
 	$(RESPIN_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin
+
+# Hand-off views of revision B, beside the base's
+RESPIN_VIEWS_DIR ?= build/views/respin
+respin-views:
+	$(MAKE) views VIEWS_ODB=$(RESPIN_RESULTS)/6_final.odb VIEWS_DIR=$(RESPIN_VIEWS_DIR) VIEWS_LOG=views_respin

@@ -13,13 +13,31 @@ VIEWS_TIMING = $(addprefix views-timing-,$(VIEWS_CORNERS))
 VIEWS_CHECK = VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
   $(VIEWS_OPENROAD) scripts/views_check.tcl
 
-.PHONY: views views-prepare views-abstract views-check $(VIEWS_TIMING)
+.PHONY: views views-prepare views-abstract views-spares views-check views-check-fails $(VIEWS_TIMING)
 
-views: views-abstract $(VIEWS_TIMING)
+views: views-abstract views-spares $(VIEWS_TIMING)
 	$(VIEWS_CHECK)
+	$(MAKE) --no-print-directory views-check-fails
 
 views-check:
 	$(VIEWS_CHECK)
+
+# The view check on a damaged copy of the views must fail on the file set first, and with all files
+# present on the SDC and the spare-cell map
+views-check-fails: BAD_COMMAND = VIEWS_DIR=$(FAILS)/views VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+  $(VIEWS_OPENROAD) scripts/views_check.tcl
+views-check-fails: BAD_FAILS = views_files
+views-check-fails:
+	sh tests/cases/views_faults.sh $(VIEWS_DIR) $(FAILS)/views
+	$(expect_failure)
+	cp $(VIEWS_DIR)/coboconk_rrg.typ.lib $(FAILS)/views/
+	$(MAKE) --no-print-directory views-check-fails-content
+
+views-check-fails-content: BAD_COMMAND = VIEWS_DIR=$(FAILS)/views VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+  $(VIEWS_OPENROAD) scripts/views_check.tcl
+views-check-fails-content: BAD_FAILS = views_sdc views_spares
+views-check-fails-content:
+	$(expect_failure)
 
 # Old views are removed first, so that a session that fails can't leave a stale file behind
 views-prepare:
@@ -34,6 +52,10 @@ views-prepare:
 views-abstract: views-prepare
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_abstract.tcl \
 	  RUN_LOG_NAME_STEM=$(VIEWS_LOG)_abstract CORNERS=slow
+
+# The spare-cell map, with each spare's use, from the spare-cell check, which also judges the spares
+views-spares: views-prepare
+	ODB=$(VIEWS_ODB) MAP=$(abspath $(VIEWS_DIR))/coboconk_rrg.spares.tsv $(CHECK_OPENROAD) scripts/spares.tcl
 
 $(VIEWS_TIMING): views-timing-%: views-prepare
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=$(VIEWS_LOG)_$* CORNERS=$*

@@ -9,7 +9,7 @@ set corners $::env(VIEWS_CORNERS)
 
 # Files
 set names {coboconk_rrg.gds coboconk_rrg.lef coboconk_rrg.v coboconk_rrg.pg.v
-  coboconk_rrg_func.sdc coboconk_rrg_scan.sdc}
+  coboconk_rrg_func.sdc coboconk_rrg_scan.sdc coboconk_rrg.spares.tsv}
 foreach corner $corners {
   lappend names coboconk_rrg.$corner.lib coboconk_rrg.$corner.spef
 }
@@ -80,6 +80,35 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 set ports [lsort $ports]
+
+# Spare-cell map: one row for each spare and tie cell of the database, with its master
+set spare_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^spare_\d+_(tie)?\d+$} [$inst getName]] } {
+    dict set spare_cells [$inst getName] [[$inst getMaster] getName]
+  }
+}
+set rows [split [string trim [read_text [file join $views coboconk_rrg.spares.tsv]]] "\n"]
+set wrong {}
+if { [lindex $rows 0] != "cluster\tx_um\ty_um\tcell\tmaster\tuse" } {
+  lappend wrong "header '[lindex $rows 0]'"
+}
+set listed [dict create]
+foreach row [lrange $rows 1 end] {
+  lassign [split $row "\t"] cluster x y name master use
+  if { ![dict exists $spare_cells $name] || [dict get $spare_cells $name] != $master || $use == "" } {
+    lappend wrong $name
+  }
+  dict set listed $name 1
+}
+if { [dict size $listed] != [dict size $spare_cells] } {
+  lappend wrong "[dict size $listed] cells listed, [dict size $spare_cells] in the database"
+}
+if { [dict size $spare_cells] == 0 || [llength $wrong] > 0 } {
+  check_result views_spares FAIL "coboconk_rrg.spares.tsv: [join [lrange $wrong 0 9] {, }]"
+} else {
+  check_result views_spares PASS "coboconk_rrg.spares.tsv lists all [dict size $spare_cells] spare and tie cells"
+}
 
 proc compare_ports { check view found } {
   set missing {}
