@@ -75,7 +75,7 @@ respin-equiv: respin-rtl
 	$(RESPIN_SIGNOFF) --only lock,design,equiv,rtl,frozen --out $(RESPIN_BUILD)/signoff_equiv
 
 respin-signoff: respin-rtl
-	$(RESPIN_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin
+	$(RESPIN_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin --record
 
 # Hand-off views of revision B, beside the base's
 RESPIN_VIEWS_DIR ?= build/views/respin
