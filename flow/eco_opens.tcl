@@ -4,14 +4,18 @@
 # part of its loads through the extracted network; extraction stays in a session of its own, since it
 # rewrites the router's patches.
 
+# A net whose wires reach none of its pins (the clk_core port net in the ECO of 716620f) is left out
+# of the SPEF that is read, and listed as open with the rest.
+
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_spef.tcl]
 load_design 6_1_fill.odb 6_1_fill.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/6_1_opens.spef
 write_spef $spef
 file delete $::env(DESIGN_NAME).totCap
-read_spef $spef
+set unconnected [eco_read_spef $spef]
 
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -37,6 +41,12 @@ if { !$partial } {
 }
 if { [llength $names] != $count } {
   error "eco_opens: $count partially annotated drivers reported, [llength $names] read"
+}
+foreach name $unconnected {
+  if { [[ord::get_db_block] findNet $name] == "NULL" } {
+    error "eco_opens: no net $name in the database"
+  }
+  lappend names $name
 }
 set f [open $::env(RESULTS_DIR)/6_1_open_nets.txt w]
 foreach name $names {

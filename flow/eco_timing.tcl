@@ -118,6 +118,7 @@ global_route -start_incremental
 # it), and the nets that the repairs make or change get placement estimates scaled the same way. On
 # extraction alone the resizer fell back to wire-load models for those (EST-0027).
 source [file join [file dirname [info script]] rc_corners.tcl]
+source [file join [file dirname [info script]] eco_spef.tcl]
 ::corner_rc
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -302,7 +303,7 @@ foreach { corner factor } { slow 1.12 fast 0.88 } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   adjust_rc -cc_factor $factor -gndc_factor $factor
   write_spef $::env(RESULTS_DIR)/6_1_eco_$corner.spef
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_eco_$corner.spef
+  eco_read_spef $::env(RESULTS_DIR)/6_1_eco_$corner.spef -corner $corner
 }
 file delete $::env(DESIGN_NAME).totCap
 report_eco_timing "After the ECO"
