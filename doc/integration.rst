@@ -130,4 +130,23 @@ Hand-off views
 
 The timing models describe the functional mode, with ``test_mode`` and ``scan_en`` low and the clock tree propagated. Their arcs start from an ideal edge at each port, so the chip's own drivers are timed at the top and not twice. Setup and hold checks are single values, and clock-to-output delays are tables over the output load. Reserved inputs (``obj_data`` bits [15:9], [31] and [62:36], ``s_axi_wstrb``, ``s_axi_awprot``, ``s_axi_arprot`` and address bits [1:0]) reach no cell and carry no arcs. The kit has one set of nominal extraction rules. As sign-off does, the views scale its capacitances by 1.12 at slow and by 0.88 at fast, so the three SPEF files differ only in capacitance. VDD and VSS appear in the models as input pins without arcs. The functional SDC sources the sign-off tool's ``sdc.tcl`` for its port budgets, so a chip flow without that tool needs the budgets as numbers, which the Liberty models already carry.
 
-The spare-cell map with the respin's use of it follows with the respin.
+Spare cells and the respin's use of them
+----------------------------------------
+
+``coboconk_rrg.spares.tsv`` in each revision's views is the spare-cell map: one row for each spare and tie cell, with its cluster, the lower left corner of its place in um, its instance and cell names, and its use (``free``, ``tie``, or ``used`` with the net that it drives). The base has 899 spare cells in 103 clusters on a grid of about 200 um (50 ``sg13g2_sdfrbpq_1`` on ``clk_core``, each in a core scan chain, and 849 gates of 14 kinds), with their inputs on 329 tie cells of their own (spare-cell check on the signed-off database). They take 1.56% of that database's cell area, short of the 2% target; signoff/pending lists it.
+
+Revision B, the metal-only respin, uses one of them for change A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell, cluster, place
+     - inputs
+     - output
+   * - ``spare_50_4``
+     - ``sg13g2_and2_1``, cluster 50, (2317.92, 910.98) um, 84 um from the gate that it feeds
+     - ``u_chain_sweeper.headroom[3]`` and ``headroom[4]``, taken off that gate's inputs C and D
+     - ``respin_a_headroom_3_and_4``, on inputs C and D of the compare's ``sg13g2_or4_1``
+
+The tie net that its inputs left, ``spare_50_tie2_low``, is routed again with the other three changed nets. Change B is not built; it would take one spare flop on ``clk_core`` and about eight gates near ``ctrl_regs``. Every other spare stays free in revision B.

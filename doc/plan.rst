@@ -439,6 +439,8 @@ Spare cells
 
 Spare cells take 2% of the cell area, about 11,000 um2, in clusters on a grid of about 200 um. That is about 120 clusters of about 90 um2 each (estimate), room for one scan flop and two or three gates, or about ten small gates. The farthest point from a grid point is 200 / 1.414 = 141 um away, so every point of the logic area is within 150 um of a cluster. Grid points that fall on a macro move to the nearest channel, and the spare-cell check measures the distance on the placed design. The mix is therefore made over neighbouring clusters, alternating flop clusters and gate clusters so that any four neighbours hold two flops and some twenty gates. The spare flops are on the core clock tree and in a core scan chain, and their inputs are tied off.
 
+As built, the flow sizes the spares at global placement to 2% of the cell area there: 11,416 um2 in 103 clusters, 899 cells of which 50 are scan flops (make signoff of 1b64f86). The clock tree, the repairs and the antenna diodes add 29% to the cell area after that point, so on the signed-off database the spares are 1.56% of the cell area, short of the target. A run that sized them at 2% of 1.3 times the placed area reached 2.03% on its routed database, but its timing ECO missed hold by 0.059 ns (run record spare-share), so the base keeps the first sizing and the shortfall stands open.
+
 Metal-only respin
 -----------------
 
@@ -459,7 +461,7 @@ The respin makes two changes on the routed base database, each with 30 gates or 
 
 Synthesis keeps these nets, and the respin only rewires spare cells. Change B, which awaits the trigger group's approval, takes one spare flop on the core clock near ``ctrl_regs``, which is already in a scan chain, and a few gates. Change A alters the stall term on a path that ends in the sweeper's command register. The base leaves slack on that path for two more gate levels and the wire to a spare cluster.
 
-Synthesis builds the compare as an or4 of headroom bits 3, 4, 5 and 8 into a nor4 with the sign and the other bits, and bits 3 and 4 reach no other gate. Change A therefore puts the AND of bits 3 and 4 on both of those or4 inputs, which moves the threshold from 8 to 24, from one spare ``sg13g2_mux2_1`` wired as an AND (select on bit 3, one data input on bit 4, the other left on its tie). Only the four nets that it touches are routed again. Change B finds no STATUS write strobe or tied read-data bit in the netlist, where synthesis folded both into wider gates, and would take about eight spare gates and the spare flop. It is not built while it awaits approval.
+Synthesis builds the compare as an or4 of headroom bits 3, 4, 5 and 8 into a nor4 with the sign and the other bits, and bits 3 and 4 reach no other gate. Change A therefore puts the AND of bits 3 and 4 on both of those or4 inputs, which moves the threshold from 8 to 24, from the nearest free spare ``sg13g2_and2_1`` or ``sg13g2_mux2_1`` (wired as an AND, select on bit 3 and one data input on bit 4) whose pins no other net's Metal1 or Metal2 wire covers. On the signed-off base that is ``spare_50_4``, an ``sg13g2_and2_1`` 84 um from the compare's ``sg13g2_or4_1``. Only the four nets that it touches are routed again. Change B finds no STATUS write strobe or tied read-data bit in the netlist, where synthesis folded both into wider gates, and would take about eight spare gates and the spare flop. It is not built while it awaits approval.
 
 Timing closure
 --------------

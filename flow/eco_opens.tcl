@@ -4,8 +4,8 @@
 # part of its loads through the extracted network; extraction stays in a session of its own, since it
 # rewrites the router's patches.
 
-# A net whose wires reach none of its pins (the clk_core port net in the ECO of 716620f) is left out
-# of the SPEF that is read, and listed as open with the rest.
+# A net whose wires reach none of its pins (the clk_core port net in one ECO run, run record
+# spare-share) is left out of the SPEF that is read, and listed as open with the rest.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_spef.tcl]

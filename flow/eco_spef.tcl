@@ -1,8 +1,8 @@
 # SPEF of a routed database whose route may have left a net open
 # A net whose wires reach none of its pins is written with an empty connection section, which
-# read_spef rejects (STA-1670): the clk_core port net after the timing ECO of 716620f. This writes a
-# copy of the SPEF without such nets and returns their names, so that the net is reported and routed
-# again rather than stopping the session.
+# read_spef rejects (STA-1670): the clk_core port net after one timing ECO (run record spare-share).
+# This writes a copy of the SPEF without such nets and returns their names, so that the net is
+# reported and routed again rather than stopping the session.
 
 proc eco_spef_unconnected { spef filtered } {
   set in [open $spef]

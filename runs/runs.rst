@@ -126,3 +126,33 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations, no open, DRC and LVS clean
      - 733,700
      - 2026-12-25-eco-timing
+   * - single make signoff, clean checkout
+     - 1b64f86
+     - GDS, timing ECO, whole sign-off, SIGNOFF PASS
+     - +0.112 (sign-off, max RC)
+     - 0
+     - +0.079, sign-off
+     - none
+     - 0 router violations, no open, DRC and LVS clean
+     - 733,700
+     - 2026-12-26-spare-share
+   * - revision B (respin change A) on that base
+     - 1b64f86 base, respin-signoff with --record
+     - whole respin sign-off, SIGNOFF PASS
+     - +0.112 (sign-off, max RC)
+     - 0
+     - +0.079, sign-off
+     - none
+     - DRC and LVS clean, XOR empty through Cont
+     - 733,700
+     - 2026-12-26-spare-share
+   * - spares sized for the routed area
+     - 1b64f86 with the spare target at 2% of 1.3 times the placed area; open-net stage of eco_spef.tcl
+     - GDS, timing ECO, whole sign-off, SIGNOFF FAIL
+     - sign-off: setup met
+     - 0
+     - -0.059 (fast), sign-off
+     - none
+     - 0 router violations; one pin 1 ps over its slew limit
+     - 733,103
+     - 2026-12-26-spare-share

@@ -1,0 +1,90 @@
+Single-run sign-off, revision B's sign-off, and the spare share
+===============================================================
+
+Clean checkout of 1b64f86, ``make signoff``
+-------------------------------------------
+
+``make signoff NUM_CORES=8`` in a fresh clone of 1b64f86 with an empty build folder ran the flow to GDS, the timing ECO with its open-net stage, sign-off in both modes, and the project's checks, in 2 hours 8 minutes. The open-net stage found four clock leaf nets open after the ECO's route and laid them again:
+
+.. code-block:: text
+
+   ECO: 4 open nets: clknet_5_11__leaf_clk_link clknet_5_3__leaf_clk_link clknet_leaf_35_clk_ctrl clknet_leaf_7_clk_ctrl
+   SIGNOFF PASS coboconk_rrg: 30 passed; not applicable: frozen, levels, faults, record
+   figures: ... cell_area_um2=7.337e+05 wire_length_um=3.5708e+06 power_mw=34.078 period_ns=8.5106
+            setup_slack_ns=0.11213 hold_slack_ns=0.079255 timed_endpoints=24424 exceptions=15
+
+Every project check passed (clk_core skew 0.595 ns and insertion 2.388 ns at slow, eight scan chains shifted clean, floorplan, spares at placement, four-state and TopMetal2), and every check's bad input failed as it should, so the target's exit status was 0. The routed database's DEF is byte for byte that of the earlier two-part run (flow and ECO of 68c30cb, open-net stage of 472cc85), so the figures in the README now rest on this single run. The layout is the one in 2026-12-25-eco-signed-off.png.
+
+Revision B on that base, ``make respin-signoff``
+------------------------------------------------
+
+``signoff run signoff/coboconk_rrg_respin.toml`` on the respin's database (change A on the ECO's database, variant ``respin_final``) first passed every check but ``record``, which wants the respin's row in runs/signoff.csv. With ``--record`` added to the target, the second run gave:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   SIGNOFF PASS coboconk_rrg_respin: 31 passed; not applicable: levels, faults, record
+   figures: ... setup_slack_ns=0.11213 hold_slack_ns=0.079255 power_mw=34.078 synth_cells=28649
+
+Both revisions are therefore signed off, and the layer XOR through Cont is empty (2026-12-25-eco-timing).
+
+The spare share on the routed database
+--------------------------------------
+
+``make signoff`` now runs the spare-cell check on the ECO's database instead of the placed one. There:
+
+.. code-block:: text
+
+   CHECK spare_area FAIL 1.56% of the cell area (target 2%, 1.8 to 2.5), 11418 of 733700 um2 in 103 clusters, 329 tie cells apart
+   CHECK spare_reach PASS farthest logic point 145.6 um from a cluster at (2785, 1866) um, over 29242 points of a 10 um grid (limit 150)
+
+The flow sizes the spares at global placement to 2% of the cell area there (570,522 um2 in that run), and the clock tree, timing and hold repair and antenna diodes add 29% by the routed database. signoff/pending lists the row ``spare_area``.
+
+Spares sized for the routed area
+--------------------------------
+
+One run, from a clean clone with one change to ``flow/spares.tcl`` (the target became 2% of 1.3 times the placed cell area), 6 threads:
+
+.. code-block:: text
+
+   Spare cells: 103 clusters, 1169 cells (65 scan flops), 14845 um2 = 2.60% of 570738 um2, 2.00% of 741959 um2 routed by estimate
+
+Global route repaired to +0.053 ns setup and +0.100 ns hold (the base: +0.050 and +0.100), and the detailed route ended with one antenna violation after five repair rounds, as the ECO's own antenna loop expects. The timing ECO then found setup -0.141 ns at slow and hold -0.068 ns at fast, 17 slew and 1 capacitance violations, buffered and repaired 232 cells and routed 472 nets again. Its route left the ``clk_core`` port net with no wire on any of its pins, and the ECO stopped when it read its own SPEF:
+
+.. code-block:: text
+
+   [ERROR STA-1670] .../eco/6_1_eco_slow.spef line 979562, syntax error
+
+``write_spef`` gives such a net an empty ``*CONN`` section. ``flow/eco_spef.tcl`` now leaves those nets out of the SPEF that is read and names them, and the open-net stage routes them again with the partially open ones. The run went on from the open-net stage with that fix:
+
+.. code-block:: text
+
+   ECO: 1 nets with no extracted connection left out of 6_1_opens.spef: clk_core
+   ECO: 6 open nets: clknet_3_3_0_clk_ctrl clknet_5_12__leaf_clk_link clknet_5_15__leaf_clk_link clknet_leaf_17_clk_ctrl clknet_leaf_6_clk_ctrl clk_core
+   CHECK spare_area PASS 2.03% of the cell area (target 2%, 1.8 to 2.5), 14847 of 733103 um2 in 103 clusters, 414 tie cells apart
+   CHECK spare_reach PASS farthest logic point 140.0 um from a cluster at (215, 1416) um, over 29242 points of a 10 um grid (limit 150)
+
+Sign-off of that database:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst g_bank[7].u_window_bank.u_memory.u_macro/A_ADDR[8] 0.5962 ns (at most 0.5952)
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/fast_1p32V_m40C: -0.059152 ns (at least 0), u_lane_rotator.g_bank[2].addr_register[1]$_DFF_P_/Q
+              to g_bank[2].u_window_bank.u_memory.u_macro/A_ADDR[1]; 1 of 11315 endpoints miss
+
+VERDICT_LINE
+
+Diagnosis: the ECO repairs against the extraction of the route before it, and the open-net stage then lays the core clock's port net and five clock leaf nets anew after the repair, with nothing to repair timing after that. The hold miss is a short address path into a bank SRAM whose clock pin sits behind its own 0.26 ns clock-pin buffer; the slew miss is 1 ps. The spares reached 2.03% of the routed cell area, with 140 um of reach.
+
+ROUND_TWO
+
+The base therefore keeps its spares as sized at placement, and the flow of this commit is the one that built the signed-off database. The shortfall of the spare share stays open until a run with the larger spares closes timing.
+
+.. image:: 2026-12-26-spare-share.png
+   :width: 480
+
+Layout of the run with the larger spares after its open-net stage (Metal2 to Metal5, no power).
