@@ -76,11 +76,16 @@ Sign-off of that database:
          fail hold/func/fast_1p32V_m40C: -0.059152 ns (at least 0), u_lane_rotator.g_bank[2].addr_register[1]$_DFF_P_/Q
               to g_bank[2].u_window_bank.u_memory.u_macro/A_ADDR[1]; 1 of 11315 endpoints miss
 
-VERDICT_LINE
+.. code-block:: text
+
+   SIGNOFF FAIL coboconk_rrg (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, levels, faults, record
+   figures: ... cell_area_um2=7.331e+05 wire_length_um=3.5772e+06 power_mw=34.273 setup_slack_ns=0.078364 hold_slack_ns=-0.059152
+
+Routing, DRC and LVS passed on it.
 
 Diagnosis: the ECO repairs against the extraction of the route before it, and the open-net stage then lays the core clock's port net and five clock leaf nets anew after the repair, with nothing to repair timing after that. The hold miss is a short address path into a bank SRAM whose clock pin sits behind its own 0.26 ns clock-pin buffer; the slew miss is 1 ps. The spares reached 2.03% of the routed cell area, with 140 um of reach.
 
-ROUND_TWO
+A second ECO round on that database (``make eco ECO_FROM=eco ECO_VARIANT=eco2``) read the same miss by its own extraction (hold -0.080 ns at fast, one slew violation), buffered the slew pin and changed 9 cells. Its hold repair reported the endpoint met after its first pass without adding a buffer, and the extraction after its route read -0.080 ns again. The round then stopped in ``flow/eco_reroute.tcl``, which ended with a ``return`` at the top level when no net was open ("invoked \"return\" outside of a proc"); that script now puts the reroute in an else branch, and was run once on that database without an open net. The next fix for the larger spares is a delay cell at the SRAM address pin by ``insert_buffer -load_pins``, in a repair after the open-net stage.
 
 The base therefore keeps its spares as sized at placement, and the flow of this commit is the one that built the signed-off database. The shortfall of the spare share stays open until a run with the larger spares closes timing.
 
