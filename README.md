@@ -4,7 +4,7 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 ![routed layout](runs/2026-12-25-eco-signed-off.png)
 
-Both revisions are **signed off**. `make signoff` of commit 1b64f86, run from a clean checkout with an empty build folder, gave SIGNOFF PASS for the base revision (30 checks passed; frozen, levels and faults not applicable) in both modes and all corners, and every project check then in the target passed (record spare-share in runs/). Revision B, the metal-only respin with change A, gave SIGNOFF PASS under its own configuration on that base (`make respin-signoff`, 31 checks passed, frozen layers included), and the layer XOR of the two GDS through Cont is empty. One target is missed: the spares are 1.56% of the routed cell area against 2%; since this commit, `make signoff` judges them on the routed database and therefore exits with a failure until they are resized (signoff/pending, row spare_area).
+Both revisions are **signed off**. `make signoff` of commit 1b64f86, run from a clean checkout with an empty build folder, gave SIGNOFF PASS for the base revision (30 checks passed; frozen, levels, faults and record not applicable, the last since the run writes the figures rather than comparing them) in both modes and all corners, and every project check then in the target passed (record spare-share in runs/). Revision B, the metal-only respin with change A, gave SIGNOFF PASS under its own configuration on that base (`make respin-signoff`, 31 checks passed, frozen layers included; levels, faults and record not applicable), and the layer XOR of the two GDS through Cont is empty. One target is missed: the spares are 1.56% of the routed cell area against 2%; since this commit, `make signoff` judges them on the routed database and therefore exits with a failure until they are resized (signoff/pending, row spare_area).
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ Closed: the interface specification, the plan and its review table (R1 to R19), 
 
 Closed since the first whole sign-off: setup and hold (the flow repairs against estimates scaled per corner as sign-off extracts, and again at global route; the timing ECO repairs the routed database against its own extraction and routes only the nets it changed), the electrical and clock-pin slew misses, and the structure check's unused ports.
 
-Closed in the last runs: a single `make signoff` from a clean checkout (1b64f86) to SIGNOFF PASS, whose routed database is byte for byte the one of the earlier two-part run, and the whole sign-off of revision B. Change A of the respin (stall below 24 free words) rewires one spare `sg13g2_and2_1` on the signed-off base (`make respin`, 4 nets routed again); the spare-cell map in the views (`coboconk_rrg.spares.tsv`) and the integration notes show that use. The hand-off views of both revisions were written from those databases and passed their check (`make views`, `make respin-views`), and the check failed on its damaged copy as it should.
+Closed in the last runs: a single `make signoff` from a clean checkout (1b64f86) to SIGNOFF PASS, whose routed DEF is byte for byte that of the earlier two-part run (68c30cb and 472cc85), and the whole sign-off of revision B. Change A of the respin (stall below 24 free words) rewires one spare `sg13g2_and2_1` on the signed-off base (`make respin`, 4 nets routed again); the spare-cell map in the views (`coboconk_rrg.spares.tsv`) and the integration notes show that use. The hand-off views of both revisions were written from those databases and passed their check (`make views`, `make respin-views`), and the check failed on its damaged copy as it should.
 
 Open: the spare share, 1.56% of the routed cell area against 2% (row spare_area in signoff/pending). The spares are sized at global placement, and the cell area grows by 29% after it. A run with the spares sized for the routed area reached 2.03% but missed hold by 0.059 ns at fast and one pin's slew by 1 ps after its ECO, since the open-net stage lays the core clock's port net anew after the ECO's repairs (record spare-share); the next step is a timing repair after that stage. The planned cell count of the locked limits (row planned_cells). Change B of the respin awaits approval and is not built. The clk_core skew of 0.595 ns is within 5 ps of its 0.6 ns target.
 
