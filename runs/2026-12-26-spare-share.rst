@@ -18,7 +18,7 @@ Every project check passed (clk_core skew 0.595 ns and insertion 2.388 ns at slo
 Revision B on that base, ``make respin-signoff``
 ------------------------------------------------
 
-``signoff run signoff/coboconk_rrg_respin.toml`` on the respin's database (change A on the ECO's database, variant ``respin_final``) first passed every check but ``record``, which wants the respin's row in runs/signoff.csv. With ``--record`` added to the target, the second run gave:
+``signoff run signoff/coboconk_rrg_respin.toml`` on the respin's database (change A on the ECO's database of the two-part run, whose DEF equals this run's; variant ``respin_final``) first passed every check but ``record``, which wants the respin's row in runs/signoff.csv. With ``--record`` added to the target, the second run gave:
 
 .. code-block:: text
 
@@ -45,7 +45,7 @@ The flow sizes the spares at global placement to 2% of the cell area there (570,
 Spares sized for the routed area
 --------------------------------
 
-One run, from a clean clone with one change to ``flow/spares.tcl`` (the target became 2% of 1.3 times the placed cell area), 6 threads:
+One ``make signoff``, 6 threads, from a clean clone of 1b64f86 with the spare-map and spare-check changes of this commit and one more change to ``flow/spares.tcl``: the target became 2% of 1.3 times the placed cell area (``set growth 1.3``).
 
 .. code-block:: text
 
