@@ -12,7 +12,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
   }
 }
-set spare_target [expr { 0.02 * $cell_area }]
+# SPARE_GROWTH (default 1) scales the target for the growth of the cell area after this point: the
+# clock tree, repairs and antenna diodes add about 29% by the routed database (record spare-share), so
+# 1.3 aims at 2% of the routed cell area. The signed-off base was built with the default.
+set growth [expr { [info exists ::env(SPARE_GROWTH)] && $::env(SPARE_GROWTH) != "" ? $::env(SPARE_GROWTH) : 1.0 }]
+set spare_target [expr { 0.02 * $growth * $cell_area }]
 
 # Logic area, sampled along every fourth row outside the keep-outs
 set keep_outs {}
@@ -182,7 +186,7 @@ set worst 0.0
 foreach sample $samples {
   set worst [expr { max($worst, [nearest_distance $sample $sites]) }]
 }
-puts [format "Spare cells: %d clusters, %d cells (%d scan flops), %.0f um2 = %.2f%% of %.0f um2" \
+puts [format "Spare cells: %d clusters, %d cells (%d scan flops), %.0f um2 = %.2f%% of %.0f um2 (growth %s)" \
   [llength $sites] $spare_count $flop_count $spare_area [expr { 100.0 * $spare_area / $cell_area }] \
-  $cell_area]
+  $cell_area $growth]
 puts [format "Spare cells: farthest logic point %.0f um from a cluster" [expr { $worst / $dbu }]]
