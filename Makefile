@@ -115,6 +115,21 @@ eco: final
 
 .PHONY: eco
 
+# Delay cells at pins that miss hold on the ECO's routed database, then the open-net stage again, a second
+# look at hold, and the final report and GDS. Not part of make signoff: the signed-off base needs none,
+# and no run has yet taken a database with a miss through it to sign-off (record spare-share).
+eco-hold:
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_find.tcl RUN_LOG_NAME_STEM=6_2_eco_hold_find
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_2_eco_hold
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_opens.tcl RUN_LOG_NAME_STEM=6_2_eco_opens
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=6_2_eco_reroute
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_find.tcl RUN_LOG_NAME_STEM=6_2_eco_hold_after
+	rm -f $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+.PHONY: eco-hold
+
 # A small layout picture of a database for the run records
 PICTURE_ODB ?= $(RESULTS)/6_final.odb
 PICTURE ?= build/layout.png
