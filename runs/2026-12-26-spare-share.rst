@@ -87,6 +87,21 @@ Diagnosis: the ECO repairs against the extraction of the route before it, and th
 
 A second ECO round on that database (``make eco ECO_FROM=eco ECO_VARIANT=eco2``) read the same miss by its own extraction (hold -0.080 ns at fast, one slew violation), buffered the slew pin and changed 9 cells. Its hold repair reported the endpoint met after its first pass without adding a buffer, and the extraction after its route read -0.080 ns again. The round then stopped in ``flow/eco_reroute.tcl``, which ended with a ``return`` at the top level when no net was open ("invoked \"return\" outside of a proc"); that script now puts the reroute in an else branch, and was run once on that database without an open net. The next fix for the larger spares is a delay cell at the SRAM address pin by ``insert_buffer -load_pins``, in a repair after the open-net stage.
 
+Delay cells after the routes
+----------------------------
+
+``make eco-hold`` (``flow/eco_hold_find.tcl``, ``flow/eco_hold.tcl``) extracts the finished database per corner, lists every pin whose hold slack lies under ``ECO_HOLD_SLACK`` (0 ns), and puts the smallest ``sg13g2_dlygate4sd`` cell before each that mends it with 0.2 ns of setup left; the cells are put in and routed in a session without extraction, since a first version that routed in the extracting session stopped on DRT-1010 (a non-orthogonal wire read back on ``clknet_5_23__leaf_clk_link``). On the signed-off database:
+
+.. code-block:: text
+
+   ECO_HOLD_SLACK=0:    (worst pin +0.0486 ns) nothing to mend
+   ECO_HOLD_SLACK=0.06: ECO hold: 1 pins under 0.06 ns of hold slack: {g_bank[2].u_window_bank.u_memory.u_macro/A_ADDR[1] 0.0486}
+                        ECO hold: sg13g2_dlygate4sd1_1 before ..., hold 0.132 ns, setup 4.837 ns (ideal wires)
+                        Number of violations = 0.   ECO: 0 open nets
+                        second look: 0 pins under 0.06 ns of hold slack
+
+That is the same pin that missed on the run with larger spares. The stage is not part of ``make signoff``: the signed-off base needs none, and the run with larger spares has not been taken through it to sign-off here.
+
 The base therefore keeps its spares as sized at placement, and the flow of this commit is the one that built the signed-off database. The shortfall of the spare share stays open until a run with the larger spares closes timing.
 
 .. image:: 2026-12-26-spare-share.png
