@@ -100,7 +100,33 @@ Delay cells after the routes
                         Number of violations = 0.   ECO: 0 open nets
                         second look: 0 pins under 0.06 ns of hold slack
 
-That is the same pin that missed on the run with larger spares. The stage is not part of ``make signoff``: the signed-off base needs none, and the run with larger spares has not been taken through it to sign-off here.
+That is the same pin that missed on the run with larger spares.
+
+The larger spares again, through ``make eco-hold``
+--------------------------------------------------
+
+``make final FLOW_VARIANT=spares SPARE_GROWTH=1.3``, ``make eco`` (variant ``spares_eco``) and ``make eco-hold`` of c9f0156, 10 threads, in the working build. The flow and the ECO repeated the first run with larger spares line for line (same spare counts, same ECO figures, the open-net stage laying ``clk_core`` and five clock leaf nets again). Then:
+
+.. code-block:: text
+
+   ECO hold: 1 pins under 0.0 ns of hold slack: {g_bank[2].u_window_bank.u_memory.u_macro/A_ADDR[1] -0.0797}
+   ECO hold: sg13g2_dlygate4sd1_1 before ..., hold -0.002 ns, setup 5.311 ns
+   ECO hold: sg13g2_dlygate4sd2_1 before ..., hold 0.035 ns, setup 5.211 ns
+   ECO hold: sg13g2_dlygate4sd3_1 before ..., hold 0.161 ns, setup 4.887 ns
+   ECO: 0 open nets                          (open-net stage after the delay cell's route)
+   ECO hold: 0 delay cells chosen            (second look: no pin under 0 ns)
+
+   signoff run ... --only parasitics,slack,electrical,clocks
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       22 of 22 items passed
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst g_bank[7].u_window_bank.u_memory.u_macro/A_ADDR[8] 0.5962 ns (at most 0.5952)
+   figures: period_ns=8.5106 setup_slack_ns=0.078364 hold_slack_ns=0.098234
+
+   CHECK spare_area PASS 2.03% of the cell area (target 2%, 1.8 to 2.5), 14847 of 733119 um2 in 103 clusters, 414 tie cells apart
+
+The delay cell closes hold at sign-off (+0.098 ns). The one slew miss, 1 ps over the SRAM pin's limit, is left: the ECO buffers such pins only against its own first extraction, and the stage after the open-net routes looks at hold alone. The next step is the same check for slew and capacitance in ``eco_hold_find.tcl``, then the whole sign-off and the respin on that base. The stage stays out of ``make signoff`` until then.
+SPARES_FULL
 
 The base therefore keeps its spares as sized at placement, and the flow of this commit is the one that built the signed-off database. The shortfall of the spare share stays open until a run with the larger spares closes timing.
 

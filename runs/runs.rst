@@ -156,3 +156,13 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations; one pin 1 ps over its slew limit
      - 733,103
      - 2026-12-26-spare-share
+   * - larger spares again, then make eco-hold
+     - c9f0156 with SPARE_GROWTH=1.3, working build
+     - GDS, timing ECO, delay-cell stage; sign-off of parasitics, slack, electrical and clocks only
+     - +0.078 (sign-off, max RC)
+     - 0
+     - +0.098, sign-off
+     - none
+     - one pin 1 ps over its slew limit; routing not judged in that run
+     - 733,119 (spare check)
+     - 2026-12-26-spare-share
