@@ -126,7 +126,18 @@ The larger spares again, through ``make eco-hold``
    CHECK spare_area PASS 2.03% of the cell area (target 2%, 1.8 to 2.5), 14847 of 733119 um2 in 103 clusters, 414 tie cells apart
 
 The delay cell closes hold at sign-off (+0.098 ns). The one slew miss, 1 ps over the SRAM pin's limit, is left: the ECO buffers such pins only against its own first extraction, and the stage after the open-net routes looks at hold alone. The next step is the same check for slew and capacitance in ``eco_hold_find.tcl``, then the whole sign-off and the respin on that base. The stage stays out of ``make signoff`` until then.
-SPARES_FULL
+
+The whole sign-off of that database then ran too:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL coboconk_rrg (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, faults
+   figures: ... cell_area_um2=7.3312e+05 wire_length_um=3.5772e+06 power_mw=34.273 setup_slack_ns=0.078364 hold_slack_ns=0.098234
+
+So the larger spares miss sign-off only on that one pin's slew.
 
 The base therefore keeps its spares as sized at placement, and the flow of this commit is the one that built the signed-off database. The shortfall of the spare share stays open until a run with the larger spares closes timing.
 

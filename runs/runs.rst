@@ -158,11 +158,11 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 2026-12-26-spare-share
    * - larger spares again, then make eco-hold
      - c9f0156 with SPARE_GROWTH=1.3, working build
-     - GDS, timing ECO, delay-cell stage; sign-off of parasitics, slack, electrical and clocks only
+     - GDS, timing ECO, delay-cell stage, whole sign-off, SIGNOFF FAIL on electrical only
      - +0.078 (sign-off, max RC)
      - 0
      - +0.098, sign-off
      - none
-     - one pin 1 ps over its slew limit; routing not judged in that run
+     - 0 router violations, DRC and LVS clean; one pin 1 ps over its slew limit
      - 733,119 (spare check)
      - 2026-12-26-spare-share

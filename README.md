@@ -46,7 +46,7 @@ Closed since the first whole sign-off: setup and hold (the flow repairs against 
 
 Closed in the last runs: a single `make signoff` from a clean checkout (1b64f86) to SIGNOFF PASS, whose routed DEF is byte for byte that of the earlier two-part run (68c30cb and 472cc85), and the whole sign-off of revision B. Change A of the respin (stall below 24 free words) rewires one spare `sg13g2_and2_1` on the signed-off base (`make respin`, 4 nets routed again); the spare-cell map in the views (`coboconk_rrg.spares.tsv`) and the integration notes show that use. The hand-off views of both revisions were written from those databases and passed their check (`make views`, `make respin-views`), and the check failed on its damaged copy as it should.
 
-Open: the spare share, 1.56% of the routed cell area against 2% (row spare_area in signoff/pending). The spares are sized at global placement, and the cell area grows by 29% after it. A run with the spares sized for the routed area reached 2.03% but missed hold by 0.059 ns at fast and one pin's slew by 1 ps after its ECO, since the open-net stage lays the core clock's port net anew after the ECO's repairs (record spare-share). `make eco-hold` now puts delay cells at pins that miss hold after those routes; it finds nothing on the signed-off database. On a second run with the larger spares it mended the miss, and sign-off's timing then read +0.078 ns setup and +0.098 ns hold with clocks passing, but the one SRAM pin 1 ps over its slew limit remained, which that stage does not repair; that database has had no whole sign-off or respin. `SPARE_GROWTH=1.3` sizes the spares for the routed area; the default of 1 built the signed-off base. The planned cell count of the locked limits (row planned_cells). Change B of the respin awaits approval and is not built. The clk_core skew of 0.595 ns is within 5 ps of its 0.6 ns target.
+Open: the spare share, 1.56% of the routed cell area against 2% (row spare_area in signoff/pending). The spares are sized at global placement, and the cell area grows by 29% after it. A run with the spares sized for the routed area reached 2.03% but missed hold by 0.059 ns at fast and one pin's slew by 1 ps after its ECO, since the open-net stage lays the core clock's port net anew after the ECO's repairs (record spare-share). `make eco-hold` now puts delay cells at pins that miss hold after those routes; it finds nothing on the signed-off database. On a second run with the larger spares it mended the miss, and sign-off's timing then read +0.078 ns setup and +0.098 ns hold with clocks passing, but the one SRAM pin 1 ps over its slew limit remained, which that stage does not repair: its whole sign-off passed 30 checks and failed electrical on that pin alone. That database has had no project checks beyond the spare check, and no respin. `SPARE_GROWTH=1.3` sizes the spares for the routed area; the default of 1 built the signed-off base. The planned cell count of the locked limits (row planned_cells). Change B of the respin awaits approval and is not built. The clk_core skew of 0.595 ns is within 5 ps of its 0.6 ns target.
 
 Known weaknesses: three mutants survive. An inverted test enable of a clock gate only keeps the gate open, which changes nothing at the ports in functional mode. A region readback register that reloads every cycle cannot change while the trigger input is held. A lost read-ahead in the link side of the FIFO only moves the stall point by one word, which the specification's 8 to 17 free words allow. The control tree's root is not delayed to match the core tree, so control-to-core paths take their hold margin from delay cells. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. The functional SDC that the views carry sources the sign-off tool's `sdc.tcl` for its port budgets. The timing ECO takes the double-width rule off the clock trunk nets before its route, so their wires keep the double width but the database no longer carries the rule, and its incremental route can leave nets that it did not change open, which the open-net stage finds by extraction and routes again.
 
