@@ -61,7 +61,7 @@ SIGNOFF_RESULTS = build/flow/results/ihp-sg13g2/coboconk_rrg/$(ECO_VARIANT)
 SIGNOFF_ODB = $(ECO_RESULTS)/6_final.odb
 signoff: eco power-sources
 	@status=0; \
-	$(SIGNOFF) -j $(NUM_CORES) -D results=$(SIGNOFF_RESULTS) --out $(SIGNOFF_OUT) --record || status=1; \
+	$(SIGNOFF) -j $(NUM_CORES) -D results=$(SIGNOFF_RESULTS) --out $(SIGNOFF_OUT) || status=1; \
 	SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  $(MAKE) -k checks CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(SIGNOFF_ODB) CHECK_FINAL_ODB=$(SIGNOFF_ODB) \
@@ -69,6 +69,11 @@ signoff: eco power-sources
 	$(MAKE) -k checks-fails CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(SIGNOFF_ODB) CHECK_FINAL_ODB=$(SIGNOFF_ODB) \
 	  CHECK_SCAN_ODB=$(SIGNOFF_ODB) CHECK_GDS=$(ECO_RESULTS)/6_final.gds || status=1; \
 	exit $$status
+
+# The figures of a whole sign-off of the ECO's database written to runs/signoff.csv, which make signoff
+# then compares against. Run after a change that moves them, and commit the file.
+signoff-record:
+	$(SIGNOFF) -j $(NUM_CORES) -D results=$(SIGNOFF_RESULTS) --out build/signoff/record --record
 
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -89,7 +94,7 @@ ci-checks:
 	$(MAKE) respin-xor-fails
 	$(MAKE) respin-xor-empty-fails
 
-.PHONY: signoff-function signoff-early ci ci-checks power-sources signoff
+.PHONY: signoff-function signoff-early ci ci-checks power-sources signoff signoff-record
 
 # Timing ECO on the routed database of ECO_FROM, written as the variant ECO_VARIANT, whose final report and
 # GDS the flow then makes
@@ -109,26 +114,37 @@ eco: final
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_opens.tcl RUN_LOG_NAME_STEM=6_1_eco_opens
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=6_1_eco_reroute
+	$(MAKE) --no-print-directory eco-repair
 	rm -f $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 .PHONY: eco
 
-# Delay cells at pins that miss hold on the ECO's routed database, then the open-net stage again, a second
-# look at hold, and the final report and GDS. Not part of make signoff: the signed-off base needs none,
-# and no run has yet taken a database with a miss through it to sign-off (record spare-share).
-eco-hold:
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_find.tcl RUN_LOG_NAME_STEM=6_2_eco_hold_find
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_2_eco_hold
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_opens.tcl RUN_LOG_NAME_STEM=6_2_eco_opens
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=6_2_eco_reroute
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_find.tcl RUN_LOG_NAME_STEM=6_2_eco_hold_after
-	rm -f $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+# Repairs after the last route: each round extracts the database at both corners, buffers every pin over
+# its slew or capacitance limit, puts a delay cell ahead of every pin that misses hold, routes what it
+# changed and lays any net left open again. The stage fails when misses remain after the last round.
+ECO_REPAIR_ROUNDS ?= 3
+eco-repair:
+	@round=1; while :; do \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair_find.tcl \
+	    RUN_LOG_NAME_STEM=6_2_repair_find_$$round || exit 1; \
+	  if [ ! -s $(ECO_RESULTS)/6_2_repairs.txt ]; then \
+	    echo "ECO repair: no miss left after $$((round - 1)) rounds"; break; \
+	  fi; \
+	  if [ $$round -gt $(ECO_REPAIR_ROUNDS) ]; then \
+	    echo "ECO repair: misses left after $(ECO_REPAIR_ROUNDS) rounds:"; cat $(ECO_RESULTS)/6_2_repairs.txt; exit 1; \
+	  fi; \
+	  ECO_REPAIR_ROUND=$$round $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl \
+	    RUN_LOG_NAME_STEM=6_2_repair_$$round || exit 1; \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_opens.tcl \
+	    RUN_LOG_NAME_STEM=6_2_opens_$$round || exit 1; \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl \
+	    RUN_LOG_NAME_STEM=6_2_reroute_$$round || exit 1; \
+	  round=$$((round + 1)); \
+	done
 
-.PHONY: eco-hold
+.PHONY: eco-repair
 
 # A small layout picture of a database for the run records
 PICTURE_ODB ?= $(RESULTS)/6_final.odb
@@ -153,3 +169,4 @@ tree-report:
 
 # Metal-only respin
 include eco/respin.mk
+include eco/respin_checks.mk

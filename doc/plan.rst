@@ -457,11 +457,68 @@ The respin makes two changes on the routed base database, each with 30 gates or 
      - the difference bits and sign of the free-word compare
    * - B
      - a sticky status bit (STATUS bit 8) set when a run is cut at 64 modules, read and cleared through AXI4-Lite
-     - the cut condition that feeds CUT_COUNT, the STATUS write strobe, and read-data bit 8 of STATUS, driven by a tie cell in the base
+     - the cut condition that feeds CUT_COUNT and its copy one cycle later, and the terms of the TABLE_ERROR clear and of the STATUS read select, from which the write strobe and read-data bit 8 are rebuilt
 
-Synthesis keeps these nets, and the respin only rewires spare cells. Change B, which awaits the trigger group's approval, takes one spare flop on the core clock near ``ctrl_regs``, which is already in a scan chain, and a few gates. Change A alters the stall term on a path that ends in the sweeper's command register. The base leaves slack on that path for two more gate levels and the wire to a spare cluster.
+Synthesis keeps these nets, and the respin only rewires spare cells. Change B, which awaits the trigger group's approval, takes one spare flop on the core clock near ``ctrl_regs``, which is already in a scan chain, and about eight gates. It is prepared as its own step on top of change A, so that revision 2 is handed off both without it and with it. Change A alters the stall term on a path that ends in the sweeper's command register. The base leaves slack on that path for two more gate levels and the wire to a spare cluster.
 
-Synthesis builds the compare as an or4 of headroom bits 3, 4, 5 and 8 into a nor4 with the sign and the other bits, and bits 3 and 4 reach no other gate. Change A therefore puts the AND of bits 3 and 4 on both of those or4 inputs, which moves the threshold from 8 to 24, from the nearest free spare ``sg13g2_and2_1`` or ``sg13g2_mux2_1`` (wired as an AND, select on bit 3 and one data input on bit 4) whose pins no other net's Metal1 or Metal2 wire covers. On the signed-off base that is ``spare_50_4``, an ``sg13g2_and2_1`` 84 um from the compare's ``sg13g2_or4_1``. Only the four nets that it touches are routed again. Change B finds no STATUS write strobe or tied read-data bit in the netlist, where synthesis folded both into wider gates, and would take about eight spare gates and the spare flop. It is not built while it awaits approval.
+Synthesis builds the compare as an or4 of headroom bits 3, 4, 5 and 8 into a nor4 with the sign and the other bits, and bits 3 and 4 reach no other gate. Change A therefore puts the AND of bits 3 and 4 on both of those or4 inputs, which moves the threshold from 8 to 24, from the nearest free spare ``sg13g2_and2_1`` or ``sg13g2_mux2_1`` (wired as an AND, select on bit 3 and one data input on bit 4) whose pins no other net's Metal1 or Metal2 wire covers. On the signed-off base that is ``spare_50_4``, an ``sg13g2_and2_1`` 84 um from the compare's ``sg13g2_or4_1``. Only the four nets that it touches are routed again. Change B finds no STATUS write strobe or tied read-data bit in the netlist, where synthesis folded both into wider gates, so it rebuilds them from spare gates, as the next section describes.
+
+Change B
+~~~~~~~~
+
+Change B adds RUN_CUT as STATUS bit 8 in revision 2 with change B, with the rules that the interface specification gives in its section on the run cut status. We put it in STATUS because that register already has a write-1-to-clear bit and a full read decode for its live bits, so both can be tapped. A free address such as 0x00C would need a new ten-bit decode for reads and for writes. All free STATUS bits cost the same, and bit 8 also has an inverter of ``write_data[8]`` in the netlist.
+
+The cut is found in the expander's side pipeline. Its first stage clips the running sums of the run lengths at 64 (``clip64``), and ``object_cut`` is registered as ``sum_three > 64`` one cycle after the entry stage. It is high for one core cycle for each cut object, at most once in eight cycles, and it already drives CUT_COUNT. The expander keeps a copy one cycle later, ``count_cut``, for the group count. The patch brings that copy out as ``object_cut_late``.
+
+RUN_CUT is one flop on ``clk_core`` beside the counters in ``ctrl_regs``, reset by the core's synchronized reset. It is set by ``object_cut`` or ``object_cut_late``, cleared by the STATUS write strobe with ``write_data[8]``, and taken straight into bit 8 of the read mux, as the counters are. The set therefore never crosses a domain. The clear comes from control flops, which change only at control edges, and the core flop samples it at both core edges of its control cycle, just as the expander samples ``table_req``. The read is a core-to-control path of one core period, like the counters' paths. Both are timed as paths between the related clocks.
+
+The late copy is what keeps a cut from being lost. A clear is present at both core edges of its control cycle, W - 1 and W, where W is the control edge that raises BVALID. With ``object_cut`` alone, a cut counted at W - 1 would set the flop there and be cleared at W, although it came inside the clearing cycle. With the late copy it is applied again at W and wins. A cut counted at W wins at W directly. A cut counted at W - 2 or earlier came before the clearing cycle, so the write clears it as intended. A set of one core cycle is thus held for two consecutive core edges, and since every control cycle spans exactly two, it always reaches the last edge of any clearing cycle that it overlaps. Two cuts are at least eight cycles apart, so the two terms never merge two objects.
+
+We chose write 1 to clear. A clear on a STATUS read would take one spare gate instead of three, but it loses cuts. The read takes its data at the control edge R, while its clear, made from the address handshake in the cycle before, acts already at R - 1, so a bit that was set before the read is cleared before the read samples it and is never reported. Avoiding that needs a second flop for the clock phase. A clear on read would also lose cuts whenever software polls STATUS for CORE_READY or SWEEP_BUSY.
+
+Synthesis folded both nets that the table above lists for change B, in the synthesized netlist of the base as in the netlist of the signed-off database. There is no STATUS write strobe. The clear of TABLE_ERROR is a nor4 of the inverted ``write_data[3]``, the inverted write handshake (a nand2 of ``aw_held`` and ``w_held``), and the two inverted halves of the address compare (``write_addr[3:2]`` equal to 2'b10 and ``write_addr[11:4]`` equal to 0). Read-data bit 8 of STATUS is a constant 0, which synthesis removed, and no tie cell drives it. Bit 8 of ``s_axi_rdata`` is a nand4 of and-or-invert terms of the other registers. Both must therefore be rebuilt from spare gates. The change taps the three inverted nets of the TABLE_ERROR clear, the inverter of ``write_data[8]``, and the active-low STATUS read select of the live bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare cell
+     - inputs
+     - output
+   * - flag
+     - ``sg13g2_sdfrbpq_1`` on ``clk_core``, in its scan chain
+     - D from the merge gate, RESET_B moved from its tie cell to the core's synchronized reset
+     - RUN_CUT
+   * - set
+     - ``sg13g2_nor2_1``
+     - ``object_cut``, ``count_cut``
+     - set, inverted
+   * - clear strobe decode
+     - two ``sg13g2_or2_1``
+     - inverted ``write_data[8]`` and inverted write handshake, and the two inverted address halves
+     - the clear, inverted, in two halves
+   * - hold
+     - ``sg13g2_o21ai_1``
+     - the two halves, RUN_CUT
+     - RUN_CUT and not clear, inverted
+   * - merge
+     - ``sg13g2_nand2_1``
+     - set and hold, inverted
+     - flag D
+   * - read select
+     - ``sg13g2_inv_1``
+     - active-low STATUS read select
+     - STATUS read select
+   * - read term
+     - ``sg13g2_nand2_1``
+     - STATUS read select, RUN_CUT
+     - read term, inverted
+   * - read-data mux bit
+     - ``sg13g2_and2_1``
+     - read term, and the net on one input of the nand4 of read-data bit 8
+     - that nand4 input
+
+That is eight gates and one flop, within the 30 gates. Every cell type is in the spare mix. The clear path runs from control flops to a core flop. The base gives such paths their hold margin with delay cells, which the respin cannot add, so where the ECO's timing shows this path short of hold, spare buffers go into it, and the count stays well within 30. The flop keeps its place in its scan chain, and the respin script must let the equivalence check pair it with ``run_cut``.
 
 Timing closure
 --------------

@@ -75,9 +75,42 @@ respin-equiv: respin-rtl
 	$(RESPIN_SIGNOFF) --only lock,design,equiv,rtl,frozen --out $(RESPIN_BUILD)/signoff_equiv
 
 respin-signoff: respin-rtl
-	$(RESPIN_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin --record
+	$(RESPIN_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin
+
+# The respin's figures written to runs/signoff.csv, after a change that moves them
+respin-signoff-record: respin-rtl
+	$(RESPIN_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin_record --record
 
 # Hand-off views of revision B, beside the base's
 RESPIN_VIEWS_DIR ?= build/views/respin
 respin-views:
 	$(MAKE) views VIEWS_ODB=$(RESPIN_RESULTS)/6_final.odb VIEWS_DIR=$(RESPIN_VIEWS_DIR) VIEWS_LOG=views_respin
+
+# Change B on top of change A: the RTL and bench with both patches, and the design description that takes
+# them in place of the base's files
+RESPIN_B_BUILD ?= build/respin_b
+RESPIN_B_CONFIG ?= signoff/coboconk_rrg_respin_b.toml
+RESPIN_B_FILES = rtl/chain_sweeper.sv rtl/region_expander.sv rtl/ctrl_regs.sv rtl/coboconk_rrg.sv tb/coboconk_rrg_tb.sv
+
+.PHONY: respin-b-rtl respin-b-bench
+
+respin-b-rtl:
+	rm -rf $(RESPIN_B_BUILD)/rtl $(RESPIN_B_BUILD)/tb
+	mkdir -p $(RESPIN_B_BUILD)/rtl $(RESPIN_B_BUILD)/tb
+	for file in $(RESPIN_B_FILES); do cp $$file $(RESPIN_B_BUILD)/$$file; done
+	patch -s -p1 -d $(RESPIN_B_BUILD) < eco/respin_a.patch
+	patch -s -p1 -d $(RESPIN_B_BUILD) < eco/respin_a_bench.patch
+	patch -s -p1 -d $(RESPIN_B_BUILD) < eco/respin_b.patch
+	patch -s -p1 -d $(RESPIN_B_BUILD) < eco/respin_b_bench.patch
+	python3 -c 'import json, sys; \
+	  design = json.load(open("design.json")); \
+	  patched = dict(arg.split("=") for arg in sys.argv[1:]); \
+	  design["files"] = [patched.get(name, name) for name in design["files"]]; \
+	  design["bench"]["files"] = [patched.get(name, name) for name in design["bench"]["files"]]; \
+	  json.dump(design, sys.stdout, indent=2)' \
+	  $(foreach file,$(RESPIN_B_FILES),$(file)=$(RESPIN_B_BUILD)/$(file)) > $(RESPIN_B_BUILD)/design.json
+
+# The bench on the patched copy
+respin-b-bench: respin-b-rtl
+	signoff run $(RESPIN_B_CONFIG) -D build=$(RESPIN_B_BUILD) --only design,bench -j $(NUM_CORES) \
+	  --out $(RESPIN_B_BUILD)/signoff_bench

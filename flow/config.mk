@@ -84,10 +84,6 @@ export SETUP_SLACK_MARGIN = 0.05
 export CAP_MARGIN = 10
 export SLEW_MARGIN = 10
 
-# Clock tree, where Liberty's fanout limit of 8 binds the leaves too
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-
 # Fill without decap
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 include $(FLOW_DIR)/stages.mk

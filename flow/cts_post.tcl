@@ -141,6 +141,11 @@ set ::clock_tree_built 1
 source $::env(TREE_SDC)
 estimate_parasitics -placement
 
+# CLOCK_BALANCE = 0 leaves the tree as the builder made it, for comparison
+if { ![info exists ::env(CLOCK_BALANCE)] || $::env(CLOCK_BALANCE) } {
+  source [file join [file dirname [info script]] cts_balance.tcl]
+}
+
 # Clock pins with a slow edge
 # Sign-off allows 150 ps of clock-pin slew at typical. Spare flops and one FIFO SRAM hung on long upper
 # nets of the tree with up to 183 ps at typical (run middle rows). Each clock pin over 110 ps at slow by

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+source [file join [file dirname [info script]] eco_common.tcl]
 set block [ord::get_db_block]
 set f [open $::env(RESULTS_DIR)/6_1_open_nets.txt]
 set names [split [string trim [read $f]] "\n"]
@@ -25,21 +26,6 @@ if { $names == {} } {
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_1_reroute_congestion.rpt
 
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_reroute_drc.rpt -verbose 1]
-  if { [info exists ::env(OR_SEED)] } {
-    lappend route_args -or_seed $::env(OR_SEED)
-  }
-  detailed_route {*}$route_args
-  set rounds 0
-  while { [check_antennas] && $rounds < 3 } {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/6_1_reroute_antennas.log
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  eco_detailed_route [expr { [info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_1_eco_reroute" }]
   puts "ECO: [llength $names] open nets laid again: $names"
 }

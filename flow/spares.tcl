@@ -12,11 +12,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
   }
 }
-# SPARE_GROWTH (default 1) scales the target for the growth of the cell area after this point: the
-# clock tree, repairs and antenna diodes add about 29% by the routed database (record spare-share), so
-# 1.3 aims at 2% of the routed cell area. The signed-off base was built with the default.
-set growth [expr { [info exists ::env(SPARE_GROWTH)] && $::env(SPARE_GROWTH) != "" ? $::env(SPARE_GROWTH) : 1.0 }]
-set spare_target [expr { 0.02 * $growth * $cell_area }]
+# The clock tree, repairs and antenna diodes add to the cell area after this point: 733,700 um2 routed
+# against 570,522 um2 placed in the run of 1b64f86, a growth of 1.286. The spares are sized at 2.1% of
+# the area grown so, which leaves 0.1 point for the spread between runs over the 2% target.
+set growth [expr { [info exists ::env(SPARE_GROWTH)] && $::env(SPARE_GROWTH) != "" ? $::env(SPARE_GROWTH) : 733700.0 / 570522.0 }]
+set spare_target [expr { 0.021 * $growth * $cell_area }]
 
 # Logic area, sampled along every fourth row outside the keep-outs
 set keep_outs {}
@@ -119,7 +119,68 @@ proc tie_net { block db master cluster kind x y } {
   return $net
 }
 
+# Flops of the control and link domains
+# A metal fix in the control registers or the FIFO's link side needs a spare flop of that clock, so each
+# cluster nearest to a flop of those domains gets one more spare flop on that domain's clock.
+set domain_clusters [dict create]
+foreach domain {clk_ctrl clk_link} {
+  foreach cell [all_registers -clock [get_clocks $domain] -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { [[$inst getMaster] getType] == "BLOCK" } {
+      continue
+    }
+    lassign [$inst getLocation] fx fy
+    set nearest 0
+    set best 1e30
+    set index 0
+    foreach site $sites {
+      lassign $site sx sy
+      set distance [expr { hypot($fx - $sx, $fy - $sy) }]
+      if { $distance < $best } {
+        set best $distance
+        set nearest $index
+      }
+      incr index
+    }
+    if { $domain ni [expr { [dict exists $domain_clusters $nearest] ? [dict get $domain_clusters $nearest] : {} }] } {
+      dict lappend domain_clusters $nearest $domain
+    }
+  }
+}
+
+proc spare_cell { master clock_net } {
+  upvar block block db db x x y y dbu dbu cluster cluster index index
+  upvar low_net low_net low_loads low_loads high_net high_net tie_low tie_low tie_high tie_high
+  set inst [odb::dbInst_create $block $master "spare_${cluster}_$index"]
+  $inst setLocation [expr { $x + ($index % 6) * 8 * $dbu }] [expr { $y + ($index / 6) * 4 * $dbu }]
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] != "INPUT" } {
+      continue
+    }
+    if { [$mterm getName] == "CLK" } {
+      $iterm connect $clock_net
+    } elseif { [$mterm getName] == "RESET_B" } {
+      if { $high_net == {} } {
+        set high_net [tie_net $block $db $tie_high $cluster high $x $y]
+      }
+      $iterm connect $high_net
+    } else {
+      if { $low_loads == 8 } {
+        set low_net [tie_net $block $db $tie_low $cluster low $x $y]
+        set low_loads 0
+      }
+      $iterm connect $low_net
+      incr low_loads
+    }
+  }
+  incr index
+  return [expr { [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
+}
+
 set cluster 0
+set domain_flops 0
 foreach site $sites {
   lassign $site x y
   set ::spare_ties 0
@@ -132,38 +193,20 @@ foreach site $sites {
   while { $spare_area + $area < $per_cluster * ($cluster + 1) || $index == 0 } {
     set master [$db findMaster [lindex $mix $next]]
     set next [expr { ($next + 1) % [llength $mix] }]
-    set inst [odb::dbInst_create $block $master "spare_${cluster}_$index"]
-    $inst setLocation [expr { $x + ($index % 6) * 8 * $dbu }] [expr { $y + ($index / 6) * 4 * $dbu }]
-    $inst setPlacementStatus PLACED
-    set sequential [string match *sdf* [$master getName]]
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if { [$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] != "INPUT" } {
-        continue
-      }
-      if { [$mterm getName] == "CLK" } {
-        $iterm connect $clock_net
-      } elseif { [$mterm getName] == "RESET_B" } {
-        if { $high_net == {} } {
-          set high_net [tie_net $block $db $tie_high $cluster high $x $y]
-        }
-        $iterm connect $high_net
-      } else {
-        if { $low_loads == 8 } {
-          set low_net [tie_net $block $db $tie_low $cluster low $x $y]
-          set low_loads 0
-        }
-        $iterm connect $low_net
-        incr low_loads
-      }
-    }
-    if { $sequential } {
+    if { [string match *sdf* [$master getName]] } {
       incr flop_count
     }
-    set cell [expr { [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
-    set area [expr { $area + $cell }]
+    set area [expr { $area + [spare_cell $master $clock_net] }]
     lappend names [string range [$master getName] 7 end]
-    incr index
+  }
+  if { [dict exists $domain_clusters $cluster] } {
+    foreach domain [dict get $domain_clusters $cluster] {
+      set master [$db findMaster sg13g2_sdfrbpq_1]
+      set area [expr { $area + [spare_cell $master [[$block findBTerm $domain] getNet]] }]
+      lappend names "sdfrbpq_1 on $domain"
+      incr flop_count
+      incr domain_flops
+    }
   }
   set spare_area [expr { $spare_area + $area }]
   incr spare_count $index
@@ -189,4 +232,5 @@ foreach sample $samples {
 puts [format "Spare cells: %d clusters, %d cells (%d scan flops), %.0f um2 = %.2f%% of %.0f um2 (growth %s)" \
   [llength $sites] $spare_count $flop_count $spare_area [expr { 100.0 * $spare_area / $cell_area }] \
   $cell_area $growth]
+puts "Spare cells: $domain_flops flops on the control and link clocks, in clusters [dict keys $domain_clusters]"
 puts [format "Spare cells: farthest logic point %.0f um from a cluster" [expr { $worst / $dbu }]]

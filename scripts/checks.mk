@@ -93,7 +93,7 @@ check-floorplan-fails:
 
 check-spares-fails: BAD_COMMAND = ODB=$(FAILS)/spares/placed.odb MAP=$(FAILS)/spares/spare_cells.tsv \
   $(CHECK_OPENROAD) scripts/spares.tcl
-check-spares-fails: BAD_FAILS = spare_area spare_reach spare_clock
+check-spares-fails: BAD_FAILS = spare_area spare_reach spare_clock spare_domains
 check-spares-fails:
 	rm -rf $(FAILS)/spares && mkdir -p $(FAILS)/spares
 	ODB=$(CHECK_ODB) BAD_ODB=$(FAILS)/spares/placed.odb $(CHECK_OPENROAD) tests/cases/spares_faults.tcl \

@@ -105,9 +105,9 @@ check_result spare_map NOTE "[llength $spares] cells in $map_file, [llength $use
 
 # Area share
 set share [expr { 100.0 * $spare_area / $cell_area }]
-set summary [format "%.2f%% of the cell area (target 2%%, 1.8 to 2.5), %.0f of %.0f um2 in %d clusters, %d tie cells apart" \
+set summary [format "%.2f%% of the cell area (target 2%%, 2.0 to 2.5), %.0f of %.0f um2 in %d clusters, %d tie cells apart" \
   $share $spare_area $cell_area [dict size $clusters] $ties]
-if { $share >= 1.8 && $share <= 2.5 } {
+if { $share >= 2.0 && $share <= 2.5 } {
   check_result spare_area PASS $summary
 } else {
   check_result spare_area FAIL $summary
@@ -219,10 +219,21 @@ foreach inst $flops {
   }
 }
 set counts [lmap port [dict keys $clocked] { format "%d on %s" [dict get $clocked $port] $port }]
+set missing {}
+foreach port {clk_core clk_ctrl clk_link} {
+  if { ![dict exists $clocked $port] } {
+    lappend missing $port
+  }
+}
 if { [llength $unclocked] == 0 && [llength $flops] > 0 } {
   check_result spare_clock PASS "every spare flop is clocked: [join $counts {, }]"
 } else {
   check_result spare_clock FAIL "[llength $unclocked] of [llength $flops] spare flops reach no clock port: [lrange $unclocked 0 9]"
+}
+if { [llength $missing] == 0 } {
+  check_result spare_domains PASS "spare flops on every clock: [join $counts {, }]"
+} else {
+  check_result spare_domains FAIL "no spare flop on [join $missing {, }]"
 }
 
 # Spare flops in a scan chain
@@ -237,6 +248,7 @@ if { !$stitched } {
   check_result spare_scan NOTE "not stitched: no scan input reaches a flop yet"
 } else {
   set outside {}
+  set crossing {}
   foreach inst $flops {
     set net [[$inst findITerm SCD] getNet]
     set chained 0
@@ -249,6 +261,10 @@ if { !$stitched } {
       foreach iterm [$net getITerms] {
         if { [$iterm isOutputSignal] && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
           set chained 1
+          set previous [[$iterm getInst] findITerm CLK]
+          if { $previous != "NULL" && [clock_port $previous] != [clock_port [$inst findITerm CLK]] } {
+            lappend crossing "[$inst getName] on [clock_port [$inst findITerm CLK]] after [[$iterm getInst] getName]"
+          }
         }
       }
     }
@@ -256,10 +272,12 @@ if { !$stitched } {
       lappend outside [$inst getName]
     }
   }
-  if { [llength $outside] == 0 } {
-    check_result spare_scan PASS "every one of the [llength $flops] spare flops is in a scan chain"
-  } else {
+  if { [llength $outside] > 0 } {
     check_result spare_scan FAIL "[llength $outside] spare flops outside the scan chains: [lrange $outside 0 9]"
+  } elseif { [llength $crossing] > 0 } {
+    check_result spare_scan FAIL "[llength $crossing] spare flops in a chain of another clock: [lrange $crossing 0 4]"
+  } else {
+    check_result spare_scan PASS "every one of the [llength $flops] spare flops is in a scan chain of its own clock"
   }
 }
 

@@ -73,3 +73,9 @@ max = 7
 [[goal]]
 figure = "bench_event_cycles"
 max = 293
+
+# Outline fixed at RTL freeze: 2801.28 x 1878.66 um die at 52% starting utilization, 1.49:1
+[[goal]]
+figure = "die_area_um2"
+min = 5262000
+max = 5263300

@@ -1,4 +1,5 @@
-# Bad spare cells: every cluster west of x = 1000 um removed, and one spare flop off its clock
+# Bad spare cells: every cluster west of x = 1000 um removed, one spare flop off its clock, and the
+# control clock's spare flops on the core clock
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -21,5 +22,19 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# Every spare flop of the control clock moved to the core clock's port net
+source [file join [file dirname [info script]] .. .. scripts check_common.tcl]
+set moved 0
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]
+       && [clock_port [$inst findITerm CLK]] == "clk_ctrl" } {
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect [[$block findBTerm clk_core] getNet]
+    incr moved
+  }
+}
+puts "Spare flops moved from clk_ctrl to clk_core: $moved"
 
 write_db $::env(BAD_ODB)

@@ -1,0 +1,72 @@
+# Buffers and delay cells that eco_repair_find.tcl chose, put in and routed
+# With nothing listed the database stays as it is.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set ::clock_tree_built 1
+source $::env(TREE_SDC)
+source [file join [file dirname [info script]] eco_common.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set f [open $::env(RESULTS_DIR)/6_2_repairs.txt]
+set repairs [lmap line [split [string trim [read $f]] "\n"] { split $line "\t" }]
+close $f
+set round [expr { [info exists ::env(ECO_REPAIR_ROUND)] ? $::env(ECO_REPAIR_ROUND) : 1 }]
+
+if { $repairs == {} } {
+  puts "ECO repair: nothing to mend, the database stays as it is"
+} else {
+  remove_fillers
+  global_route -start_incremental
+  set cells_before [cell_states]
+  set nets_before [net_states]
+
+  # A buffer beside each pin over its limit, and the chosen delay cell ahead of each hold pin
+  set index 0
+  foreach repair $repairs {
+    lassign $repair kind name cell
+    set pin [get_pins $name]
+    incr index
+    if { $kind == "electrical" } {
+      buffer_at_pin $pin eco${round}_electrical_$index
+    } else {
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins [list $pin] \
+        -location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]] \
+        -buffer_name eco${round}_hold_$index -net_name eco${round}_hold_net_$index
+    }
+    puts "ECO repair: $kind $cell at $name"
+  }
+
+  # Only the new cells move while the placement is legalised
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}$::env(PLACEMENT_REACH)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets whose pins changed lose their wires
+  set changed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] || ([dict exists $nets_before $name] && [dict get $nets_before $name] == [net_pins $net]) } {
+      continue
+    }
+    $net setNonDefaultRule NULL
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  puts "ECO repair: [llength $repairs] cells, $changed nets to route again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_2_repair_${round}_congestion.rpt
+  eco_detailed_route 6_2_repair_$round
+  puts "ECO repair: round $round written"
+}

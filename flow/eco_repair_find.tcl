@@ -1,0 +1,91 @@
+# Misses left after the ECO's routes, and the cell that is to mend each
+# The timing ECO repairs against the extraction of the route before it, and the open-net stage then lays
+# some nets anew, so nothing has seen the finished route. On the run with larger spares this left one SRAM
+# address pin 0.059 ns short of hold at fast, and another 1 ps over its slew limit (record spare-share).
+# This stage extracts the database as sign-off does at each corner and lists every pin over its slew or
+# capacitance limit, and every pin under ECO_HOLD_SLACK of hold slack with the smallest delay cell that
+# mends it, trying the cells in this session without writing the database. eco_repair.tcl then puts them
+# in and routes, in a session of its own, since the router read wires back as non-orthogonal (DRT-1010)
+# after an extraction in the same session.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set ::clock_tree_built 1
+source $::env(TREE_SDC)
+source [file join [file dirname [info script]] eco_spef.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
+set block [ord::get_db_block]
+
+# Extraction as sign-off scales it
+define_process_corner -ext_model_index 0 X
+set open_nets {}
+foreach { corner factor } { slow 1.12 fast 0.88 } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  write_spef $::env(RESULTS_DIR)/6_2_find_$corner.spef
+  lappend open_nets {*}[eco_read_spef $::env(RESULTS_DIR)/6_2_find_$corner.spef -corner $corner]
+}
+file delete $::env(DESIGN_NAME).totCap
+if { [llength $open_nets] > 0 } {
+  error "eco_repair_find: nets with no extracted connection: [lsort -unique $open_nets]"
+}
+report_eco_timing "Routed database"
+
+# Slew and capacitance
+set repairs {}
+foreach name [violating_pins] {
+  lappend repairs [list electrical $name sg13g2_buf_4]
+}
+puts "ECO repair: [llength $repairs] pins over their slew or capacitance limit: [lmap item $repairs { lindex $item 1 }]"
+
+# Hold
+# ECO_HOLD_SLACK is 0.01 ns unless set, a little over sign-off's zero for the difference between the two
+# extractions. A test sets it higher to make the stage act on a closed database.
+set threshold [expr { [info exists ::env(ECO_HOLD_SLACK)] && $::env(ECO_HOLD_SLACK) != "" ? $::env(ECO_HOLD_SLACK) : 0.01 }]
+set misses {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $threshold] {
+  lappend misses [list [get_full_name [$path_end pin]] [format %.4f [sta::time_sta_ui [$path_end slack]]]]
+}
+puts "ECO repair: [llength $misses] pins under $threshold ns of hold slack: $misses"
+
+# Each hold pin gets the smallest delay cell that meets hold by 0.05 ns over the threshold with ideal wires
+# on the new net, as long as setup at that pin keeps 0.2 ns
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set index 0
+foreach miss $misses {
+  lassign $miss name slack
+  set pin [get_pins $name]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  incr index
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -net [$net getName] -load_pins [list $pin] \
+    -buffer_name holdtry_eco_$index -net_name holdtry_net_$index
+  set inst NULL
+  foreach driver [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if { [$driver isOutputSignal] } {
+      set inst [$driver getInst]
+    }
+  }
+  if { $inst == "NULL" || ![string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
+    error "eco_repair_find: no delay cell drives $name after the insertion"
+  }
+  foreach cell $delay_cells {
+    if { [[$inst getMaster] getName] != $cell } {
+      replace_cell [$inst getName] $cell
+    }
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    puts [format "ECO repair: %s before %s, hold %.3f ns, setup %.3f ns" $cell $name $hold $setup]
+    if { $hold >= $threshold + 0.05 || $setup < 0.2 } {
+      break
+    }
+  }
+  lappend repairs [list hold $name [[$inst getMaster] getName]]
+}
+
+set f [open $::env(RESULTS_DIR)/6_2_repairs.txt w]
+foreach repair $repairs {
+  puts $f [join $repair "\t"]
+}
+close $f
+puts "ECO repair: [llength $repairs] repairs listed"
