@@ -1929,6 +1929,35 @@ module coboconk_rrg_tb;
       end
     endtask
 
+    // The last hold leaves an even number of words free before events of one request, each of which writes
+    // its request word and its end-of-event word. The free count then falls two words at a time and stops
+    // one word below the top of the range, so an output stage left empty behind the lone first word would
+    // put it one word above.
+    task last_hold(output longint target);
+      int one_request_bins[$];
+      stream_paused = 1'b1;
+      wait_idle(20000, "drain before the last hold");
+      for (int b = 0; b < 4; b++) begin
+        int bin;
+        bin = allocate_bin();
+        load_region(bin, entry_of('{rng.range(0, MODULES - 1)}, '{1}));
+        one_request_bins.push_back(bin);
+      end
+
+      // One end-of-event word alone, then 449 more, so that 64 of the 514 words are free
+      target = words_received;
+      link_hold = 1'b1;
+      send_marker();
+      send_marker(40);
+      for (int e = 0; e < 448; e++) send_marker();
+      for (int e = 0; e < 40; e++) begin
+        event_plan plan;
+        plan = new();
+        plan.objects.push_back(random_object(one_request_bins[rng.range(0, one_request_bins.size() - 1)]));
+        send_plan(plan);
+      end
+    endtask
+
     // Sweep stops with req_ready held low, and req_ready patterns on a nearly empty FIFO
     task test_fifo_limits();
       int halves[$];
@@ -1964,12 +1993,14 @@ module coboconk_rrg_tb;
       fork
         single_stream();
       join_none
-      for (int round = 0; round < 16; round++) begin
+      for (int round = 0; round < 17; round++) begin
         longint target;
         logic [31:0] stall_before;
         logic [31:0] requests_before;
         int polls;
-        if (round % 2 == 0) begin
+        if (round == 16) begin
+          last_hold(target);
+        end else if (round % 2 == 0) begin
           stream_paused = 1'b1;
           wait_idle(20000, "drain before a hold");
           target = words_received;
