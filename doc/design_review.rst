@@ -107,3 +107,43 @@ The plan was reviewed by working concrete cases through it and recomputing its b
      - serious
      - Banks 0 to 5 stand at the die edges facing side bands, and the copies and banks 6 and 7 form middle rows facing the centre band, with 900 um of gaps between the bands.
      - global route of the run record of the new floorplan
+
+Change B of the metal-only respin
+---------------------------------
+
+Change B was reviewed before its ECO script was written, from the interface specification (sections Registers, Run cut status and Resets), the plan (sections Clocks and Metal-only respin) and the RTL and testbench patches of the change. Cuts and clears were worked through at each core edge of the clearing cycle, across each reset, with the write address and data in different cycles and with a read at the clear's edge, and the new paths were timed again from the plan's clock figures and the kit's Liberty. The outcome table, the reset table and the patched RTL agree in every case worked, and every cell of the gate table is in the spare mix. Here severity is high for wrong function or a sign-off failure, medium for an ambiguity or an untested case, and low for wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 34 18
+
+   * - id
+     - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R20
+     - The clear runs from control flops through an existing gate, an or2, the o21ai and the merge nand2 into the spare flop on ``clk_core``, and its hold check sets a control launch against a core capture at the same edge. With the plan's figures at slow (core insertion 2.362 ns less up to 0.577 ns of skew, control tree 0.6 to 0.9 ns, 5% derate, 0.05 ns of hold uncertainty and the 0.10 ns port allowance) the path must take 1.17 to 2.06 ns. Its shortest branch, from ``write_data[8]`` through its inverter, takes about 0.86 ns by the kit's slow Liberty before wire. It is thus 0.3 to 1.2 ns short, and about 0.75 ns at the middle of the ranges. The gate table has no delay stage, and the spare mix has no delay cell and only one ``sg13g2_buf_4`` (about 0.15 ns) in every 18 cells. A path that short lets the clear act at W - 2 and not at W, which keeps a cut counted at W - 2 against the outcome table, and sign-off fails on hold.
+     - medium
+     - RUN_CUT goes into a spare flop on ``clk_ctrl``, of which the spare-cell flow now places one in every cluster nearest a control flop, with RESET_B on the core's synchronized reset as planned. The set is high for two core cycles and so covers exactly one control edge. The clear and the read become control-domain paths, the reset a core-to-control path with a core period of margin, and the same eight gates serve. Only the read column of the outcome table changes, because the clear then acts at W alone and a read with R = W returns the bit as it stood after control edge W - 2. If the core flop is kept, the delay stage is sized at both corners on the base's extraction before the script is written, and its cells, up to eight ``sg13g2_buf_4`` from several clusters, are named in the gate table.
+     - hold and setup at slow and fast in the sign-off of change B, and testbench run axi with its race rounds judged against the changed read column
+   * - R21
+     - ID reads 0x52524701 in revision 1, in revision 2 and in revision 2 with change B, since neither patch changes it, and RUN_CUT reads 0 wherever change B is absent. On a part without change B, software that reads STATUS after an object with four runs of 30 modules finds bit 8 at 0 and the same ID as on a part with change B, so it takes the cut as absent. The interface specification also counts three revisions but calls two of them revision 2, while the flow's comments call change A's database revision B.
+     - medium
+     - Revision 2 with change B gets a version byte of its own in ID, for example 0x03, which sets read-data bit 1 at address 0x000 from a decode of that address and a few more spare gates. Otherwise the interface specification states that the revision cannot be read from the block and must come from the chip's own revision. The three revisions are named alike in the documents and in the flow.
+     - testbench run axi, with the ID expected for each revision
+   * - R22
+     - The race rounds stop once cuts counted at W - 2, W - 1 and W have met the clear three times each and three reads in all have taken their data at W, whatever the offset of their cut. A read with R = W tells the bit after W - 1 from the bit after W only for a cut at W - 2 (1 against 0) or at W (0 against 1), and the row of W - 3 is never aimed at. A read mux that took the bit one core edge late passes a seed whose reads at W all meet cuts counted at W - 1.
+     - medium
+     - The rounds count reads at W for each offset, aim the read as they aim the object, and end only when each of W - 3, W - 2, W - 1 and W has at least one such read. The closing note gives the count for each offset.
+     - testbench run axi
+   * - R23
+     - The plan's table of respin changes lists, for change B, the STATUS write strobe and a read-data bit 8 driven by a tie cell as nets that the base keeps, and says that synthesis keeps them. The subsection Change B finds neither in the netlist, and its gates also take ``count_cut``, which the row does not name.
+     - low
+     - The row names the nets that the gate table taps (``object_cut``, ``count_cut``, the three inverted nets of the TABLE_ERROR clear, the inverter of ``write_data[8]``, the active-low STATUS read select and one input net of the nand4 of read-data bit 8), and the sentence on kept nets is limited to change A.
+     - the ECO script of change B, which must stop when a tapped net is not found
+   * - R24
+     - The plan argues that a set held for two core edges always reaches the last edge of any clearing cycle that it overlaps. A cut counted at W - 2 is applied again at W - 1, inside the clearing cycle, and is then cleared at W, as the outcome table says.
+     - low
+     - The argument is stated from the edge that counts the cut. A cut counted at W - 1 or W is applied at W and wins, and one counted at W - 2 or earlier is cleared.
+     - testbench run axi, race rounds at W - 2, W - 1 and W

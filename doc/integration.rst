@@ -1,7 +1,33 @@
 Coboconk-RRG integration notes
 ==============================
 
-Coboconk-RRG is handed to chip integration as one hard block, ``coboconk_rrg``, with its signal pins on the west, south and east edges and its supply pins on TopMetal1. The outline is about 2,760 x 1,840 um by estimate and is fixed at RTL freeze. Behaviour at the ports and registers is given in the interface specification.
+Coboconk-RRG is handed to chip integration as one hard block, ``coboconk_rrg``, 2801.28 x 1878.66 um, with its signal pins on the west, south and east edges and its supply pins on TopMetal1. The outline was fixed at RTL freeze. Behaviour at the ports and registers is given in the interface specification. The block comes in two revisions with the same cells and the same layers through Cont, revision 1 and the metal-only respin, revision 2 (see Hand-off views).
+
+The chip must meet the following at the block's boundary. The sections below give the details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - subject
+     - what the chip must meet
+   * - ``clk_core`` and ``clk_ctrl``
+     - skew between the two ports within 0.10 ns, in either direction and at every corner, with ``clk_ctrl`` divided by two from ``clk_core`` in the chip's clock buffer
+   * - port timing
+     - the input and output delays of the budget table under Pins, at each port's clock
+   * - pin sides
+     - trigger input on the west edge, clocks, control and test on the south edge at the southwest corner, request link on the east edge, and nothing on the north edge
+   * - supply
+     - a TopMetal2 grid over the block with horizontal VDD and VSS straps at least every 180 um on each net, connected to every TopMetal1 strap of the block where they cross, which are the feed points given under Power
+   * - TopMetal2
+     - left to the chip, since the block draws none. The chip routes over the block on TopMetal2 only, because the abstract blocks Metal1 to TopMetal1 over the whole block.
+   * - IR drop
+     - the drop in the chip's grid up to the feed points, which adds to the block's 3% on each rail and belongs to the chip's share
+   * - resets
+     - each reset pin low for at least 70 ns while all three clocks run
+   * - test pins
+     - ``scan_en`` and ``test_mode`` low in operation
+   * - respin
+     - nothing beyond revision 1, since revision 2 keeps the outline, pins and cells and rewires one spare cell (see Spare cells and the respin's use of them)
 
 Clocks
 ------
@@ -69,9 +95,33 @@ The north edge has no pins. The block is signed off with the specification's por
 Power
 -----
 
-VDD and VSS are vertical TopMetal1 straps over the full height of the block, and they are its supply pins. The block uses no TopMetal2. The chip's TopMetal2 grid must cross the block and connect to each TopMetal1 strap where the two cross, because those crossings are the feed points of the block's IR-drop analysis. The block takes 3% static drop on each rail from these feed points to its cells. The drop in the chip's grid up to the feed points adds to it and belongs to the chip's share.
+VDD and VSS are vertical TopMetal1 straps over the full height of the block, and they are its supply pins. The block uses no TopMetal2.
 
-The analysis takes the chip's TopMetal2 grid as horizontal VDD and VSS straps, each net every 180 um, with VDD at 45 um and VSS at 135 um above the block's lower edge. The chip's grid over the block must be at least that dense. ``make power-sources`` writes the feed points from the floorplan into the sign-off configuration, 407 on VDD and 370 on VSS.
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - first strap, from the block's west edge
+     - pitch
+     - width
+     - feed points, above the block's lower edge
+   * - VDD
+     - 37
+     - 62.91 to 68.91 um
+     - 75.4 um
+     - 6.0 um
+     - every 180 um from 45 um, 407 in all
+   * - VSS
+     - 37
+     - 25.21 to 31.21 um
+     - 75.4 um
+     - 6.0 um
+     - every 180 um from 135 um, 370 in all
+
+The chip's TopMetal2 grid must cross the block and connect to each TopMetal1 strap where the two cross, because those crossings are the feed points of the block's IR-drop analysis. The block takes 3% static drop on each rail from these feed points to its cells. The drop in the chip's grid up to the feed points adds to it and belongs to the chip's share.
+
+The analysis takes the chip's TopMetal2 grid as horizontal VDD and VSS straps, each net every 180 um, with VDD at 45 um and VSS at 135 um above the block's lower edge, and its feed points are where these cross the straps of the table. The chip's grid over the block must be at least that dense. ``make power-sources`` writes the feed points from the floorplan into the sign-off configuration.
 
 Request link
 ------------
@@ -104,7 +154,29 @@ Test
 Hand-off views
 --------------
 
-``make views`` writes the views of the base revision into ``build/views/`` from the timing ECO's routed database and checks them at the end, and ``make views-check`` checks them again. ``make respin-views`` writes those of revision B, the metal-only respin, into ``build/views/respin/`` from the respin's database. The Liberty models and SPEF are written at three corners: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM models at -55 C). Each corner is written in an OpenROAD session of its own, and ``make -j4 views`` runs the sessions side by side.
+Each revision has a folder of views of its own, named after it. Revision 2 is the metal-only respin with change A on revision 1's routed database. Change B awaits the trigger group's approval, and the name "revision 2 with change B" is kept for the revision that will carry both changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - database
+     - views
+     - written by
+   * - revision 1
+     - the timing ECO's routed database
+     - ``build/views/revision_1/``
+     - ``make views``
+   * - revision 2
+     - the respin's database, change A
+     - ``build/views/revision_2/``
+     - ``make respin-views``
+   * - revision 2 with change B
+     - not built
+     - ``build/views/revision_2_with_change_B/``
+     - ``make views`` with ``VIEWS_DIR`` set to that folder and ``VIEWS_ODB`` to its database
+
+The Liberty models, SPEF and SDC are written at three corners: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM models at -55 C). Each corner, and each mode at each corner, is written in an OpenROAD session of its own, and ``make -j3 views`` runs the sessions side by side. Every view but the GDS begins with a comment line that names its revision, and also its corner and mode where it has them.
 
 .. list-table::
    :header-rows: 1
@@ -115,27 +187,80 @@ Hand-off views
      - layout, as the flow wrote it
    * - ``coboconk_rrg.lef``
      - abstract with the signal and supply pins, where every layer from Metal1 to TopMetal1 is blocked over the whole block
+   * - ``coboconk_rrg.synth.v``
+     - synthesized netlist, for revision 2 that of the patched RTL, which sign-off's equivalence compares with the final one
    * - ``coboconk_rrg.v``
-     - netlist for simulation and STA, without fill, antenna and decap cells
+     - final netlist for simulation and STA, without fill, antenna and decap cells
    * - ``coboconk_rrg.pg.v``
-     - netlist with every cell and its supply connections, for LVS
+     - final netlist with every cell and its supply connections, for LVS
    * - ``coboconk_rrg.<corner>.lib``
      - timing model at the corner
    * - ``coboconk_rrg.<corner>.spef``
      - parasitics extracted from the routed block
-   * - ``coboconk_rrg_func.sdc``, ``coboconk_rrg_scan.sdc``
-     - constraints of the functional and scan shift modes
+   * - ``coboconk_rrg_func.<corner>.sdc``, ``coboconk_rrg_scan.<corner>.sdc``
+     - constraints of the functional and scan shift modes at the corner
    * - ``coboconk_rrg.spares.tsv``
-     - spare-cell map: cluster, place, instance, cell and use of every spare and tie cell
+     - spare-cell map, with each spare's use by change A and by change B
 
-The timing models describe the functional mode, with ``test_mode`` and ``scan_en`` low and the clock tree propagated. Their arcs start from an ideal edge at each port, so the chip's own drivers are timed at the top and not twice. Setup and hold checks are single values, and clock-to-output delays are tables over the output load. Reserved inputs (``obj_data`` bits [15:9], [31] and [62:36], ``s_axi_wstrb``, ``s_axi_awprot``, ``s_axi_arprot`` and address bits [1:0]) reach no cell and carry no arcs. The kit has one set of nominal extraction rules. As sign-off does, the views scale its capacitances by 1.12 at slow and by 0.88 at fast, so the three SPEF files differ only in capacitance. VDD and VSS appear in the models as input pins without arcs. The functional SDC sources the sign-off tool's ``sdc.tcl`` for its port budgets, so a chip flow without that tool needs the budgets as numbers, which the Liberty models already carry.
+The timing models describe the functional mode, with ``test_mode`` and ``scan_en`` low and the clock tree propagated. Their arcs start from an ideal edge at each port, so the chip's own drivers are timed at the top and not twice. Setup and hold checks are single values, and clock-to-output delays are tables over the output load. Reserved inputs (``obj_data`` bits [15:9], [31] and [62:36], ``s_axi_wstrb``, ``s_axi_awprot``, ``s_axi_arprot`` and address bits [1:0]) reach no cell and carry no arcs. The kit has one set of nominal extraction rules. As sign-off does, the views scale its capacitances by 1.12 at slow and by 0.88 at fast, so the three SPEF files differ only in capacitance. VDD and VSS appear in the models as input pins without arcs.
+
+``make views`` and ``make respin-views`` end with the view check, and ``make views-check`` runs it again. It compares the views with the ports and spare cells of the database, reads each Liberty model and abstract, and times each SDC as described below. The check is then run on a damaged copy of the views (``tests/cases/views_faults.sh``), where it must fail.
+
+Constraints in the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's constraints count each port budget from the mean clock arrival at the registers, which a procedure of the sign-off tool measures on the layout while the SDC is read. The handed-off SDC needs no such procedure. It is written from the project's SDC on the final database and the corner's SPEF, in the way sign-off reads it, and every port delay is a plain number against the clock edge at the block's clock port. The clocks are propagated, and there is no ``set_clock_latency``.
+
+The clock latency is held in the port delays. For each clock the procedure picks the register whose arrival is nearest the domain's mean at the corner. An input delay is the budget plus that register's clock latency, and an output delay is the budget less it, with the late latency in the ``-max`` value and the early one in the ``-min`` value, both under the 5% derates. The SDC's header lists the register and both latencies of each clock. Since the latency changes with the corner, there is one SDC for each mode and corner. At slow, for example, revision 1's core clock reaches ``u_chain_sweeper.touched[20]`` at 1.993 ns late and 1.803 ns early:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - budget, max and min
+     - ``-max`` in the SDC
+     - ``-min`` in the SDC
+   * - ``obj_data[0]``, input
+     - 3.8 ns and 0
+     - 5.793 ns
+     - 1.803 ns
+   * - ``obj_ready``, output
+     - 3.8 ns and 0
+     - 1.807 ns
+     - -1.803 ns
+
+The view check reads each SDC in an interpreter that knows only SDC commands, so that a ``source``, any other Tcl command, a word that names a file or a port delay with a reference pin fails it. It then times the SDC alone on the final database with the corner's SPEF from the view folder, and compares the arrival and slack at every port and the setup and hold slack at every endpoint with those of the project's SDC in the session that wrote it. They must agree within 0.01 ps.
 
 Spare cells and the respin's use of them
 ----------------------------------------
 
-``coboconk_rrg.spares.tsv`` in each revision's views is the spare-cell map: one row for each spare and tie cell, with its cluster, the lower left corner of its place in um, its instance and cell names, and its use (``free``, ``tie``, or ``used`` with the net that it drives). The base has 899 spare cells in 103 clusters on a grid of about 200 um (50 ``sg13g2_sdfrbpq_1`` on ``clk_core``, each in a core scan chain, and 849 gates of 14 kinds), with their inputs on 329 tie cells of their own (spare-cell check on the signed-off database). They take 1.56% of that database's cell area, short of the 2% target; signoff/pending lists it.
+``coboconk_rrg.spares.tsv`` in each revision's views is the spare-cell map. Its first line is a comment that names the revision, and the second holds the column names. Then follows one row for each spare and tie cell, tab-separated:
 
-Revision B, the metal-only respin, uses one of them for change A:
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``cluster``
+     - the spare cluster's number
+   * - ``x_um``, ``y_um``
+     - lower left corner of the cell's place, in um
+   * - ``cell``
+     - instance name, ``spare_<cluster>_<index>``, and ``spare_<cluster>_tie<index>`` for a tie cell
+   * - ``master``
+     - library cell
+   * - ``use``
+     - use in this revision: ``free``, ``tie``, or ``used, drives <net>``
+   * - ``change_a``
+     - ``drives <net>`` for a spare that change A wires, ``-`` for every other cell
+   * - ``change_b``
+     - the same for change B, and ``not built`` on every row while change B has no database
+
+The change columns are the same in every revision's map. A spare is wired as its change's column says in each revision that contains the change, and tied off in the others. Change A's column comes from revision 2's database, compared with revision 1's, so ``make respin`` must have run before ``make views``. Change B's column comes from the database of revision 2 with change B, compared with revision 2's, once that database exists (``VIEWS_CHANGE_B_ODB``, by default the flow's ``respin_b`` results).
+
+Revision 1 has 899 spare cells in 103 clusters on a grid of about 200 um (50 ``sg13g2_sdfrbpq_1`` on ``clk_core``, each in a core scan chain, and 849 gates of 14 kinds), with their inputs on 329 tie cells of their own (spare-cell check on the signed-off database). They take 1.56% of that database's cell area, short of the 2% target, and signoff/pending lists it.
+
+Revision 2 uses one of them for change A:
 
 .. list-table::
    :header-rows: 1
@@ -149,4 +274,4 @@ Revision B, the metal-only respin, uses one of them for change A:
      - ``u_chain_sweeper.headroom[3]`` and ``headroom[4]``, taken off that gate's inputs C and D
      - ``respin_a_headroom_3_and_4``, on inputs C and D of the compare's ``sg13g2_or4_1``
 
-The tie net that its inputs left, ``spare_50_tie2_low``, is routed again with the other three changed nets. Change B is not built; it would take one spare flop on ``clk_core`` and about eight gates near ``ctrl_regs``. Every other spare stays free in revision B.
+The tie net that its inputs left, ``spare_50_tie2_low``, is routed again with the other three changed nets. Every other spare stays free in revision 2. Change B is not built. It would take one spare flop on ``clk_core`` and about eight gates near ``ctrl_regs``.

@@ -1,4 +1,5 @@
-# Metal-only respin: revision B on the routed database of RESPIN_BASE (the timing ECO's), written as the variant RESPIN_VARIANT
+# Metal-only respin: revision 2 (change A) on the routed database of RESPIN_BASE (revision 1, the timing
+# ECO's), written as the variant RESPIN_VARIANT
 
 RESPIN_BASE ?= $(ECO_VARIANT)
 RESPIN_VARIANT ?= respin
@@ -81,8 +82,8 @@ respin-signoff: respin-rtl
 respin-signoff-record: respin-rtl
 	$(RESPIN_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin_record --record
 
-# Hand-off views of revision B, beside the base's
-RESPIN_VIEWS_DIR ?= build/views/respin
+# Hand-off views of revision 2, beside revision 1's
+RESPIN_VIEWS_DIR ?= build/views/revision_2
 respin-views:
 	$(MAKE) views VIEWS_ODB=$(RESPIN_RESULTS)/6_final.odb VIEWS_DIR=$(RESPIN_VIEWS_DIR) VIEWS_LOG=views_respin
 

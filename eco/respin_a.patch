@@ -6,7 +6,7 @@
  
 -  // The metal-only respin raises this threshold to 24.
 -  localparam logic signed [10:0] STALL_FREE_WORDS = 11'sd8;
-+  // Raised from 8 to 24 in revision B, for the link block's next stepping, which answers a pause within
++  // Raised from 8 to 24 in revision 2, for the link block's next stepping, which answers a pause within
 +  // 20 link cycles.
 +  localparam logic signed [10:0] STALL_FREE_WORDS = 11'sd24;
  

@@ -1,6 +1,7 @@
 # Liberty timing model and SPEF of the block at one corner
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] views_common.tcl]
 
 # Each corner is written in a session of its own. With several corners loaded, write_timing_model
 # gave the fast model the slow corner's clock-to-output times, which hid hold misses at the top.
@@ -8,6 +9,7 @@ set timing_corner $::env(CORNERS)
 if { [llength $timing_corner] != 1 } {
   error "one corner per session, not '$timing_corner'"
 }
+lassign [views_revision] revision
 set views $::env(VIEWS_DIR)
 file mkdir $views
 set lib [file join $views coboconk_rrg.$timing_corner.lib]
@@ -69,3 +71,8 @@ foreach view [list $lib $spef] {
     error "$view is missing or empty"
   }
 }
+
+# Revision and corner in each file's first line
+set corner_name [dict get $views_corner_names $timing_corner]
+views_header $lib "/* Coboconk-RRG $revision, timing model at the $corner_name */"
+views_header $spef "// Coboconk-RRG $revision, parasitics at the $corner_name"

@@ -1,7 +1,9 @@
 # Abstract LEF and netlists of the block
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] views_common.tcl]
 
+lassign [views_revision] revision
 set views $::env(VIEWS_DIR)
 file mkdir $views
 set lef [file join $views coboconk_rrg.lef]
@@ -29,3 +31,8 @@ foreach view [list $lef $netlist $supply_netlist] {
     error "$view is missing or empty"
   }
 }
+
+# Revision in each file's first line
+views_header $lef "# Coboconk-RRG $revision, abstract"
+views_header $netlist "// Coboconk-RRG $revision, final netlist without physical-only cells"
+views_header $supply_netlist "// Coboconk-RRG $revision, final netlist with every cell and its supply pins"
