@@ -125,13 +125,13 @@ Change B was reviewed before its ECO script was written, from the interface spec
    * - R20
      - The clear runs from control flops through an existing gate, an or2, the o21ai and the merge nand2 into the spare flop on ``clk_core``, and its hold check sets a control launch against a core capture at the same edge. With the plan's figures at slow (core insertion 2.362 ns less up to 0.577 ns of skew, control tree 0.6 to 0.9 ns, 5% derate, 0.05 ns of hold uncertainty and the 0.10 ns port allowance) the path must take 1.17 to 2.06 ns. Its shortest branch, from ``write_data[8]`` through its inverter, takes about 0.86 ns by the kit's slow Liberty before wire. It is thus 0.3 to 1.2 ns short, and about 0.75 ns at the middle of the ranges. The gate table has no delay stage, and the spare mix has no delay cell and only one ``sg13g2_buf_4`` (about 0.15 ns) in every 18 cells. A path that short lets the clear act at W - 2 and not at W, which keeps a cut counted at W - 2 against the outcome table, and sign-off fails on hold.
      - medium
-     - RUN_CUT goes into a spare flop on ``clk_ctrl``, of which the spare-cell flow now places one in every cluster nearest a control flop, with RESET_B on the core's synchronized reset as planned. The set is high for two core cycles and so covers exactly one control edge. The clear and the read become control-domain paths, the reset a core-to-control path with a core period of margin, and the same eight gates serve. Only the read column of the outcome table changes, because the clear then acts at W alone and a read with R = W returns the bit as it stood after control edge W - 2. If the core flop is kept, the delay stage is sized at both corners on the base's extraction before the script is written, and its cells, up to eight ``sg13g2_buf_4`` from several clusters, are named in the gate table.
+     - The rebuilt base delays the control tree's root to the core tree's mean arrival (plan, section Clock tree), so a control launch and a core capture at the same edge arrive within about 0.3 ns and the clear path needs only the ordinary hold margin. The core flop is therefore kept, and sign-off of change B times the path at both corners. Had the control tree stayed 1.5 ns early, RUN_CUT would have gone into a spare flop on ``clk_ctrl``.
      - hold and setup at slow and fast in the sign-off of change B, and testbench run axi with its race rounds judged against the changed read column
    * - R21
      - ID reads 0x52524701 in revision 1, in revision 2 and in revision 2 with change B, since neither patch changes it, and RUN_CUT reads 0 wherever change B is absent. On a part without change B, software that reads STATUS after an object with four runs of 30 modules finds bit 8 at 0 and the same ID as on a part with change B, so it takes the cut as absent. The interface specification also counts three revisions but calls two of them revision 2, while the flow's comments call change A's database revision B.
      - medium
-     - Revision 2 with change B gets a version byte of its own in ID, for example 0x03, which sets read-data bit 1 at address 0x000 from a decode of that address and a few more spare gates. Otherwise the interface specification states that the revision cannot be read from the block and must come from the chip's own revision. The three revisions are named alike in the documents and in the flow.
-     - testbench run axi, with the ID expected for each revision
+     - The interface specification states that ID is the same in every revision and that the revision must come from the chip's own revision register, since a version byte would take more spare gates than the change itself needs. The three revisions are named alike in the documents and in the flow.
+     - none, a statement of the interface
    * - R22
      - The race rounds stop once cuts counted at W - 2, W - 1 and W have met the clear three times each and three reads in all have taken their data at W, whatever the offset of their cut. A read with R = W tells the bit after W - 1 from the bit after W only for a cut at W - 2 (1 against 0) or at W (0 against 1), and the row of W - 3 is never aimed at. A read mux that took the bit one core edge late passes a seed whose reads at W all meet cuts counted at W - 1.
      - medium

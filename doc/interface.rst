@@ -120,7 +120,7 @@ Ports
      -
      - scan chain outputs
 
-In functional operation ``scan_en`` and ``test_mode`` are held low. Outputs come straight from flops, except ``scan_out``.
+In functional operation ``scan_en`` and ``test_mode`` are held low. Every clock gate is open throughout test mode, so a register behind a gate loads on every edge of its clock whatever the gate's enable. Outputs come straight from flops, except ``scan_out``.
 
 Trigger input
 -------------
@@ -275,7 +275,7 @@ The sweep reads, in ascending order of address, every chain half (eight consecut
 
 A request word ``req_data`` carries two request fields, ``[31:0]`` first and ``[63:32]`` second. A word carries one or two valid requests. When it carries one, it is in ``[31:0]`` and ``[63:32]`` is zero. The end-of-event word has ``[31:0]`` with ``valid = 0``, ``end = 1`` and the tag, and ``[63:32]`` zero. The order of requests across words is the order given above, and how they are grouped into words is free. A word is transferred on a rising edge of ``clk_link`` at which ``req_valid`` and ``req_ready`` are both high. ``req_valid`` and ``req_data`` stay unchanged until the word is transferred, unless a reset empties the FIFO (see Resets).
 
-The request FIFO holds 514 words (512 in memory and two in the link side's output stages). The sweep never writes into a full FIFO. It holds back a read while the FIFO's free words, less nine words for each entry of its queue, each read in flight and the read itself, and less one word, are fewer than 8. Nine words cover the eight request words of a chain half and the end-of-event word. The one word allows for the compare being registered a cycle ahead. So with ``req_ready`` held low, the sweep stops with 8 to 17 words free once its queue has drained. A ``req_ready`` held low therefore stalls the sweep, and then the trigger input, without losing or repeating a request.
+The request FIFO holds 514 words (512 in memory and two in the link side's output stages). The sweep never writes into a full FIFO. It holds back a read while the FIFO's free words, less nine words for each entry of its queue, each read in flight and the read itself, and less one word, are fewer than 8. Nine words cover the eight request words of a chain half and the end-of-event word. The one word allows for the compare being registered a cycle ahead. So with ``req_ready`` held low, the sweep stops with 8 to 17 words free once its queue has drained. In revision 2 the threshold is 24 words instead of 8, and the sweep stops with 24 to 33 words free. A ``req_ready`` held low therefore stalls the sweep, and then the trigger input, without losing or repeating a request.
 
 Registers
 ---------
@@ -304,7 +304,7 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit registers, on ``clk_ctr
      - STATUS
      - RO, W1C
      - 0
-     - bit 0 CORE_READY, bit 1 LINK_READY, bit 2 SWEEP_BUSY, bit 3 TABLE_ERROR (sticky, write 1 to clear)
+     - bit 0 CORE_READY, bit 1 LINK_READY, bit 2 SWEEP_BUSY, bit 3 TABLE_ERROR (sticky, write 1 to clear), and in revision 2 with change B only, bit 8 RUN_CUT (sticky, write 1 to clear)
    * - 0x010
      - TABLE_ADDR
      - RW
@@ -372,6 +372,64 @@ A constants row is TABLE_DATA0 (bits [31:0]) and TABLE_DATA1 (bits [63:32]). A w
 
 A write to TABLE_CMD starts the access, and its write response is held back until the access is done. The access waits until no object is being expanded, and from the cycle it is requested no new beat is accepted on the trigger input until it is done. Objects accepted before the access use the old contents, and later objects the new. If the core is in reset when the access is requested, or enters reset before it is done, the response is SLVERR and TABLE_ERROR is set. The table may then hold either the old or the new contents. A value other than 1 or 2 written to TABLE_CMD does nothing and is answered with SLVERR.
 
+Run cut status (revision 2 with change B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has three revisions. Revision 1 is the base, revision 2 is the metal-only respin with change A, which changes only the sweep's stall threshold, and revision 2 with change B adds RUN_CUT, STATUS bit 8. In revisions 1 and 2 the bit reads as 0 and writing it does nothing. ID reads the same in every revision, so software must take the revision from the chip's own revision register before it relies on RUN_CUT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bit
+     - name
+     - access
+     - reset
+     - description
+   * - STATUS (0x008)
+     - 8
+     - RUN_CUT
+     - RO, W1C
+     - 0
+     - 1 once an object's runs have been cut at 64 modules (see Module expansion), until it is cleared
+
+RUN_CUT is set by every object that CUT_COUNT counts, at the same core edge, which is the third rising edge of ``clk_core`` after the object's transfer. It then stays set through further cuts, through reads, and through writes that leave bit 8 at 0, such as a write to CONTROL or a write of 1 to TABLE_ERROR alone. Writing 1 to bit 8 of STATUS clears it, and TABLE_ERROR and RUN_CUT are each cleared only by their own bit. Software is expected to write back the STATUS value that it read, so that a cut arriving between the read and the write is merged with one that it has already seen.
+
+The bit is held in the core domain beside the counters and is read in the same way. Below, core edges are numbered in core cycles, and every second one is a control edge. A write that clears the bit is done in the control cycle that ends at the control edge W at which BVALID rises, and the clear acts at both core edges of that cycle, W - 1 and W. A cut is applied at the core edge that counts it and again at the next one, so a cut and a clear at the same edge leave the bit set. A read returns the bit as it stood after core edge R - 1, where R is the control edge at which RVALID rises. For a single cut and a clear that is done at W, the outcomes are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut counted at core edge
+     - RUN_CUT after W
+     - a read with R = W returns
+   * - W - 3 or earlier
+     - 0
+     - 0
+   * - W - 2, the control edge that starts the clear's cycle
+     - 0
+     - 1
+   * - W - 1
+     - 1
+     - 1
+   * - W
+     - 1
+     - 0, and 1 from the next read on
+
+A cut counted in the control cycle of the clear therefore always wins, and no cut is lost. A cut counted at W - 2 or before was counted before the clear's control cycle began, so the write clears it, as any write-1-to-clear bit clears an earlier event. A read with R = W still returns a cut counted at W - 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect on RUN_CUT
+   * - ``rst_core_n``
+     - Cleared once the reset takes effect, and 0 through the reset and the bank clear after it. A cut counted before that is cleared with it, and an object transferred in the cycles between the pin falling and the reset taking effect is lost with its cut.
+   * - ``rst_ctrl_n``
+     - Kept, as the counters are, and cuts during the reset still set it, so a read in the first control cycle after the reset returns it. A clearing write whose response the reset drops may or may not have cleared it.
+   * - ``rst_link_n``
+     - None.
+
 Resets
 ------
 
@@ -387,6 +445,6 @@ Each reset is asynchronous at its pin and takes effect in each clock domain thro
    * - ``rst_link_n``
      - The request FIFO is emptied and ``req_valid`` is low. The words that it held are lost. The sweep holds back its reads until the FIFO is out of reset, then goes on, so the rest of the event's requests are sent.
    * - ``rst_ctrl_n``
-     - The registers return to their reset values. The AXI4-Lite port accepts nothing until the reset has ended. A table access in flight in the core may still complete, and its response is dropped. Traffic is not affected.
+     - The registers return to their reset values, except the counters and, in revision 2 with change B, RUN_CUT, which are held in the core domain and keep their values. The AXI4-Lite port accepts nothing until the reset has ended. A table access in flight in the core may still complete, and its response is dropped. Traffic is not affected.
 
 A beat or a word transferred in the cycles between a reset pin falling and the reset taking effect is lost with the state that it entered. In scan mode (``test_mode`` high) each domain takes its reset straight from its pin.

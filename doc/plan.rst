@@ -402,7 +402,9 @@ Clock tree
 
 The core clock enters at the southwest corner, and the tree builder makes one tree from there for the flops and clock gates, with leaves of at most 8 sinks (the kit's fanout limit) and buffers at most 300 um apart. The three levels nearest each clock port carry a rule of double width and spacing; the branches below keep the default rule, because on them the wide rule took so many tracks that global routing never converged. Clock nets route on Metal3 to Metal5. SRAM clock pins are taken off before the tree is built and hung afterwards on the leaf net of the registers that take the SRAM's output, or on a sibling buffer of that leaf where it is full, so that each SRAM is clocked with its registers. The roots of the gated bank subtrees, which the builder gave 32 loads, are split by location among buffers of 8. On the routed design, with sign-off's extracted parasitics, the core tree's insertion is 2.362 ns at slow and its skew 0.577 ns, against targets of 3.0 ns and 0.6 ns (run middle rows in runs/).
 
-The control tree is small and sits at the southwest corner, with an insertion of 0.6 to 0.9 ns at slow by estimate against 2.1 to 2.7 ns for the core tree. Its root is not delayed to match the core's, so the control-to-core paths take their hold margin from delay cells that the repair adds, and the core-to-control paths lose the difference from their setup slack. The link tree covers the east column only.
+The control tree is small and sits at the southwest corner, with an insertion of 0.6 to 0.9 ns at slow by estimate against 2.1 to 2.7 ns for the core tree. Because ``clk_ctrl`` is aligned with ``clk_core`` at the ports, the two trees must arrive together, or the control-to-core paths take their hold margin from delay cells and the core-to-control paths lose the difference from their setup slack. After the tree is built we therefore put a chain of buffers at the control root, one ``sg13g2_buf_4`` next to the tree and ``sg13g2_buf_1`` ahead of it, until the control tree's mean arrival is within 0.1 ns of the core tree's by the placement estimate at slow. On the rebuilt base that took six buffers and moved the control tree's mean arrival from 0.85 to 1.97 ns against 2.01 ns for the core. Measured on the tree before timing repair, the balance cut the hold cells on control-to-core paths from 506 to 281 and raised the worst core-to-control setup slack at slow from -0.294 to +0.281 ns by estimate (run record closure). A buffer chain tracks the core tree's buffers across corners better than delay cells would.
+
+The same step delays any leaf whose sinks all arrive over 0.6 ns by estimate ahead of its clock's latest sink, with a buffer after the leaf's driver. The estimate here reads about 1.4 times the extracted skew (0.86 ns against 0.595 ns on the base of 1b64f86), so this aims the routed tree at about 0.45 ns. On the rebuilt base no leaf needed it. The link tree covers the east column only.
 
 Power grid
 ----------
@@ -437,9 +439,11 @@ Every clock gate is an ``sg13g2_slgcp_1`` behind ``rrg_clock_gate``, with its te
 Spare cells
 -----------
 
-Spare cells take 2% of the cell area, about 11,000 um2, in clusters on a grid of about 200 um. That is about 120 clusters of about 90 um2 each (estimate), room for one scan flop and two or three gates, or about ten small gates. The farthest point from a grid point is 200 / 1.414 = 141 um away, so every point of the logic area is within 150 um of a cluster. Grid points that fall on a macro move to the nearest channel, and the spare-cell check measures the distance on the placed design. The mix is therefore made over neighbouring clusters, alternating flop clusters and gate clusters so that any four neighbours hold two flops and some twenty gates. The spare flops are on the core clock tree and in a core scan chain, and their inputs are tied off.
+Spare cells take 2% of the cell area of the routed design, about 15,000 um2, in clusters on a grid of about 200 um. That is about 100 clusters of about 150 um2 each, room for one or two scan flops and ten small gates. The farthest point from a grid point is 200 / 1.414 = 141 um away, so every point of the logic area is within 150 um of a cluster. Grid points that fall on a macro move to the nearest channel, and the spare-cell check measures the distance on the routed design. The mix is dealt out in turn over neighbouring clusters, so that any four neighbours hold several flops and some forty gates. The core's spare flops are on the core clock tree and in a core scan chain, and their inputs are tied off.
 
-As built, the flow sizes the spares at global placement to 2% of the cell area there: 11,416 um2 in 103 clusters, 899 cells of which 50 are scan flops (make signoff of 1b64f86). The clock tree, the repairs and the antenna diodes add 29% to the cell area after that point, so on the signed-off database the spares are 1.56% of the cell area, short of the target. A run that sized them at 2% of 1.3 times the placed area reached 2.03% on its routed database, but its timing ECO missed hold by 0.059 ns (run record spare-share), so the base keeps the first sizing and the shortfall stands open.
+A metal fix in the control registers or in the FIFO's link side needs a flop of that clock. Every cluster that is the nearest to some control flop therefore gets one more spare flop on ``clk_ctrl``, and every cluster nearest to a link flop one on ``clk_link``. The tree builder takes them into their own trees, and the scan stitching puts them in their own domain's chain.
+
+The flow places the spares at global placement, where the cell area is smaller than on the routed database. The clock tree, the repairs and the antenna diodes then add to it: 733,700 um2 routed against 570,522 um2 at global placement in the run of 1b64f86, a growth of 1.286. Sized at 2% of the area at global placement, that run's spares came to 1.56% of the routed area. The flow therefore sizes them at 2.1% of 1.286 times the area at global placement, which leaves 0.1 point for the spread between runs. On the rebuilt base that gave 15,457 um2 in 103 clusters, 1,165 cells of which 77 are scan flops, 12 of them on the control and link clocks.
 
 Metal-only respin
 -----------------
@@ -472,7 +476,7 @@ The cut is found in the expander's side pipeline. Its first stage clips the runn
 
 RUN_CUT is one flop on ``clk_core`` beside the counters in ``ctrl_regs``, reset by the core's synchronized reset. It is set by ``object_cut`` or ``object_cut_late``, cleared by the STATUS write strobe with ``write_data[8]``, and taken straight into bit 8 of the read mux, as the counters are. The set therefore never crosses a domain. The clear comes from control flops, which change only at control edges, and the core flop samples it at both core edges of its control cycle, just as the expander samples ``table_req``. The read is a core-to-control path of one core period, like the counters' paths. Both are timed as paths between the related clocks.
 
-The late copy is what keeps a cut from being lost. A clear is present at both core edges of its control cycle, W - 1 and W, where W is the control edge that raises BVALID. With ``object_cut`` alone, a cut counted at W - 1 would set the flop there and be cleared at W, although it came inside the clearing cycle. With the late copy it is applied again at W and wins. A cut counted at W wins at W directly. A cut counted at W - 2 or earlier came before the clearing cycle, so the write clears it as intended. A set of one core cycle is thus held for two consecutive core edges, and since every control cycle spans exactly two, it always reaches the last edge of any clearing cycle that it overlaps. Two cuts are at least eight cycles apart, so the two terms never merge two objects.
+The late copy is what keeps a cut from being lost. A clear is present at both core edges of its control cycle, W - 1 and W, where W is the control edge that raises BVALID. With ``object_cut`` alone, a cut counted at W - 1 would set the flop there and be cleared at W, although it came inside the clearing cycle. With the late copy it is applied again at W and wins. A cut counted at W wins at W directly. A cut counted at W - 2 or earlier came before the clearing cycle, so the write clears it as intended. Put from the edge that counts the cut: a cut is applied at that edge and at the next, so a cut counted at W - 1 or W is applied at W and survives the clear, while one counted at W - 2 is applied again at W - 1 and then cleared at W. Two cuts are at least eight cycles apart, so the two terms never merge two objects.
 
 We chose write 1 to clear. A clear on a STATUS read would take one spare gate instead of three, but it loses cuts. The read takes its data at the control edge R, while its clear, made from the address handshake in the cycle before, acts already at R - 1, so a bit that was set before the read is cleared before the read samples it and is never reported. Avoiding that needs a second flop for the clock phase. A clear on read would also lose cuts whenever software polls STATUS for CORE_READY or SWEEP_BUSY.
 
