@@ -41,6 +41,7 @@ clean-flow:
 # Project checks of the targets that sign-off does not measure
 include scripts/checks.mk
 include scripts/scanshift.mk
+include scripts/testmode.mk
 include scripts/views.mk
 
 # Sign-off, each run with its own folder
@@ -93,6 +94,8 @@ ci-checks:
 	$(MAKE) check-xcheck-fails
 	$(MAKE) respin-xor-fails
 	$(MAKE) respin-xor-empty-fails
+	$(MAKE) check-testmode
+	$(MAKE) check-testmode-fails
 
 .PHONY: signoff-function signoff-early ci ci-checks power-sources signoff signoff-record
 

@@ -23,10 +23,10 @@ CHECK_OPENROAD_PYTHON ?= openroad -python -exit
 # Checks on the placed design, and on every database once the flow has finished
 checks-ci: check-xcheck check-floorplan check-spares check-clockslew
 
-checks: checks-ci check-xcheck-netlist check-clocktree check-topmetal2 check-topmetal2-gds check-scanshift
+checks: checks-ci check-xcheck-netlist check-clocktree check-topmetal2 check-topmetal2-gds check-scanshift check-testmode
 
 checks-fails: check-xcheck-fails check-floorplan-fails check-spares-fails check-clocktree-fails \
-  check-topmetal2-fails check-clockslew-fails check-scanshift-fails
+  check-topmetal2-fails check-clockslew-fails check-scanshift-fails check-testmode-fails
 
 # Checks
 check-xcheck:

@@ -919,6 +919,23 @@ module coboconk_rrg_tb;
       fail($sformatf("model: merge case gives slots %h %h", word.window0, word.window1));
   endfunction
 
+  // Test-mode phase, for the project's test-mode clocking check, which probes the clock gates. Nothing is sent
+  // and no output is judged, since traffic has no defined outcome in test mode. The ports are driven here and not
+  // from the sequences: Verilator does not re-evaluate the kit's clock gate model at once after a write from a
+  // class task, and the gates would then miss the first edge.
+  bit test_mode_request = 1'b0;
+  bit test_mode_done = 1'b0;
+
+  initial begin : test_mode_driver
+    wait (test_mode_request);
+    @(negedge clk_core);
+    scan_en = 1'b0;
+    test_mode = 1'b1;
+    repeat (16) @(negedge clk_core);
+    test_mode = 1'b0;
+    test_mode_done = 1'b1;
+  end
+
   // Sequences run from the main process. Tasks live in a class so that the simulator builds each once
   // instead of copying it into every caller.
   class sequences;
@@ -1824,6 +1841,16 @@ module coboconk_rrg_tb;
       end
       wait_idle(12000, "random merges");
       check_counters(1'b1, "merge");
+      if ($test$plusargs("test_mode_phase")) test_mode_phase();
+    endtask
+
+    task test_mode_phase();
+      wait_core_cycles(8);
+      note("test-mode phase: test_mode high for 16 core edges");
+      test_mode_request = 1'b1;
+      wait (test_mode_done);
+      wait_core_cycles(4);
+      note("test-mode phase: done");
     endtask
 
     task test_backpressure();
