@@ -115,3 +115,61 @@ respin-b-rtl:
 respin-b-bench: respin-b-rtl
 	signoff run $(RESPIN_B_CONFIG) -D build=$(RESPIN_B_BUILD) --only design,bench -j $(NUM_CORES) \
 	  --out $(RESPIN_B_BUILD)/signoff_bench
+
+# Change B on revision 2's routed database (RESPIN_B_BASE, change A's), written as the variant
+# RESPIN_B_VARIANT and compared with revision 1 (RESPIN_BASE) where the layers must stay as they were
+RESPIN_B_BASE ?= $(RESPIN_VARIANT)
+RESPIN_B_VARIANT ?= respin_b
+RESPIN_B_BASE_RESULTS = $(WORK_HOME)/results/$(RESPIN_DESIGN)/$(RESPIN_B_BASE)
+RESPIN_B_RESULTS = $(WORK_HOME)/results/$(RESPIN_DESIGN)/$(RESPIN_B_VARIANT)
+RESPIN_B_ORFS = $(ORFS) FLOW_VARIANT=$(RESPIN_B_VARIANT)
+RESPIN_B_SIGNOFF = signoff run $(RESPIN_B_CONFIG) -D build=$(RESPIN_B_BUILD) -D original=$(RESPIN_BASE_RESULTS) \
+  -D base=$(RESPIN_B_BASE_RESULTS) -D results=$(RESPIN_B_RESULTS)
+
+.PHONY: respin-b respin-b-synth respin-b-xor respin-b-equiv respin-b-signoff respin-b-signoff-record
+.PHONY: respin-b-gates respin-b-views
+
+# Netlist of the RTL with both changes, which sign-off's equivalence takes as the synthesised one
+respin-b-synth: respin-b-rtl
+	mkdir -p $(RESPIN_B_RESULTS) $(WORK_HOME)/logs/$(RESPIN_DESIGN)/$(RESPIN_B_VARIANT)
+	$(RESPIN_B_ORFS) VERILOG_FILES="$$(python3 -c 'import json, os, sys; \
+	  print(" ".join(os.path.join(sys.argv[1], name) for name in json.load(open(sys.argv[2]))["files"]))' \
+	  $(CURDIR) $(RESPIN_B_BUILD)/design.json)" do-yosys-canonicalize do-yosys
+
+# The spare rewiring on revision 2's routed database, then the flow's final report and GDS
+respin-b:
+	test -f $(RESPIN_B_BASE_RESULTS)/6_final.odb -a -f $(RESPIN_B_BASE_RESULTS)/6_final.gds
+	for folder in results objects reports logs; do mkdir -p $(WORK_HOME)/$$folder/$(RESPIN_DESIGN)/$(RESPIN_B_VARIANT); done
+	cp -r $(WORK_HOME)/objects/$(RESPIN_DESIGN)/$(RESPIN_B_BASE)/. $(WORK_HOME)/objects/$(RESPIN_DESIGN)/$(RESPIN_B_VARIANT)/
+	cp $(WORK_HOME)/reports/$(RESPIN_DESIGN)/$(RESPIN_B_BASE)/spare_cells.tsv $(WORK_HOME)/reports/$(RESPIN_DESIGN)/$(RESPIN_B_VARIANT)/
+	cp $(RESPIN_B_BASE_RESULTS)/6_final.odb $(RESPIN_B_BASE_RESULTS)/6_final.sdc $(RESPIN_B_RESULTS)/
+	$(RESPIN_B_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/respin_b.tcl RUN_LOG_NAME_STEM=6_0_respin_b
+	rm -f $(RESPIN_B_RESULTS)/6_final.odb $(RESPIN_B_RESULTS)/6_final.sdc
+	cp $(RESPIN_B_RESULTS)/6_1_fill.sdc $(RESPIN_B_RESULTS)/6_final.sdc
+	$(RESPIN_B_ORFS) do-6_report do-gds
+
+# Every layer through Cont equal to revision 1's
+respin-b-xor:
+	BASE_GDS=$(RESPIN_BASE_RESULTS)/6_final.gds RESPIN_GDS=$(RESPIN_B_RESULTS)/6_final.gds \
+	  $(CHECK_PYTHON) scripts/respin_xor.py
+
+# Spares that change B takes from revision 2, at most 30, and no existing cell with a new function
+respin-b-gates:
+	$(MAKE) --no-print-directory respin-gates RESPIN_GATES_BASE_ODB=$(RESPIN_B_BASE_RESULTS)/6_final.odb \
+	  RESPIN_GATES_ODB=$(RESPIN_B_RESULTS)/6_final.odb
+
+# Equivalence with the RTL of both changes and its synthesis, and the frozen layers of revision 1, once
+# respin-b and respin-b-synth have run
+respin-b-equiv: respin-b-rtl
+	$(RESPIN_B_SIGNOFF) --only lock,design,equiv,rtl,frozen --out $(RESPIN_B_BUILD)/signoff_equiv
+
+respin-b-signoff: respin-b-rtl
+	$(RESPIN_B_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin_b
+
+respin-b-signoff-record: respin-b-rtl
+	$(RESPIN_B_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin_b_record --record
+
+# Hand-off views of revision 2 with change B
+RESPIN_B_VIEWS_DIR ?= build/views/revision_2_with_change_B
+respin-b-views:
+	$(MAKE) views VIEWS_ODB=$(RESPIN_B_RESULTS)/6_final.odb VIEWS_DIR=$(RESPIN_B_VIEWS_DIR) VIEWS_LOG=views_respin_b

@@ -40,7 +40,7 @@
      object_log.push_back(cycle);
    endfunction
  
-@@ -493,6 +519,35 @@
+@@ -493,6 +519,46 @@
      return list.fields.size() - 1;
    endfunction
  
@@ -73,10 +73,21 @@
 +    if (!value[8] && must) fail($sformatf("STATUS.RUN_CUT reads 0 %s, after a cut that no clear has reached", what));
 +  endfunction
 +
++  // Race rounds of RUN_CUT: each cut offset from W - 3 to W must meet the clear three times, once with a
++  // read at W. The offset that needs most is aimed at next.
++  function automatic int race_need(int hits, int reads);
++    return (reads > 0 ? 8 : 0) + min_int(hits, 3);
++  endfunction
++
++  function automatic bit race_done(int hits[4], int reads[4]);
++    foreach (hits[i]) if (hits[i] < 3 || reads[i] < 1) return 1'b0;
++    return 1'b1;
++  endfunction
++
    // Trigger input driver
    typedef struct {
      logic [63:0] data;
-@@ -516,6 +571,9 @@
+@@ -516,6 +582,9 @@
    function automatic void core_reset_fell();
      core_in_reset = 1'b1;
      core_fall_cycle = core_cycle;
@@ -86,7 +97,7 @@
      event_objects.delete();
      event_open = 1'b0;
    endfunction
-@@ -951,8 +1009,10 @@
+@@ -968,8 +1037,10 @@
        bit data_ready_seen;
        bit response_valid_seen;
        logic [1:0] response_seen;
@@ -97,7 +108,7 @@
        order = rng_axi.range(0, 3);
        address_delay = (order == 3) ? rng_axi.range(1, 3) : 0;
        data_delay = (order == 2) ? rng_axi.range(1, 3) : 0;
-@@ -976,7 +1036,11 @@
+@@ -993,7 +1064,11 @@
            completed = 1'b1;
            break;
          end
@@ -110,7 +121,7 @@
          if (response_valid_seen && (!s_axi_bvalid || s_axi_bresp != response_seen))
            fail("bvalid or bresp changed before the response was taken");
          drive_axi_awvalid = !address_done && cycles >= address_delay;
-@@ -989,6 +1053,10 @@
+@@ -1006,6 +1081,10 @@
          -> axi_drive;
          address_ready_seen = s_axi_awready;
          data_ready_seen = s_axi_wready;
@@ -121,7 +132,7 @@
          response_valid_seen = s_axi_bvalid;
          response_seen = s_axi_bresp;
          cycles++;
-@@ -1044,6 +1112,7 @@
+@@ -1061,6 +1140,7 @@
          drive_axi_rready = rng_axi.chance(axi_ready_percent);
          -> axi_drive;
          address_ready_seen = s_axi_arready;
@@ -129,7 +140,7 @@
          data_valid_seen = s_axi_rvalid;
          data_seen = s_axi_rdata;
          response_seen = s_axi_rresp;
-@@ -1082,16 +1151,25 @@
+@@ -1099,16 +1179,25 @@
        axi_read(address, value, response, completed);
        if (!completed && ctrl_resets == resets_before) fail($sformatf("read of %03h was not completed", address));
        else if (response != RESP_OKAY) fail($sformatf("read of %03h answered %0d", address, response));
@@ -155,7 +166,7 @@
      // Table access through the staging registers
      task lock_table();
        while (table_busy) @(negedge clk_core);
-@@ -1342,7 +1420,8 @@
+@@ -1359,7 +1448,8 @@
              if (ctrl_resets == resets_before && rst_ctrl_n && rst_core_n && !write_pending
                  && value[3] != table_error_expected)
                fail($sformatf("STATUS.TABLE_ERROR reads %0d, expected %0d", value[3], table_error_expected));
@@ -165,7 +176,7 @@
            end
            default: read_register(ADDR_REQUEST_COUNT, value);
          endcase
-@@ -2313,6 +2392,131 @@
+@@ -2371,6 +2461,148 @@
        send_plan(plan_random_event(pool, 8, 0, 1000, 1));
        wait_idle(4000, "traffic after the core reset");
        check_counters(1'b1, "after the core reset");
@@ -177,12 +188,13 @@
 +    task run_cut_cases();
 +      int cut_bin;
 +      int plain_bin;
-+      int hits[3];
++      int hits[4];
++      int reads[4];
 +      int rounds;
-+      int same_edge_reads;
 +      longint read_edge;
 +      int write_latency;
 +      int object_lead;
++      int read_lead;
 +      logic [1:0] response;
 +      bit completed;
 +      cut_bin = allocate_bin();
@@ -235,30 +247,43 @@
 +
 +      // A cut counted at the control edge that starts the clear's control cycle is cleared. One counted at
 +      // the core edge inside that cycle or at the edge that ends it, where BVALID rises, wins over the clear.
-+      // Each round aims the object at the offset met least so far, from the shortest write latency and the
-+      // object's delay to its count seen so far. A read of STATUS aimed at the clear's control cycle goes
-+      // along, and the RUN_CUT check judges it.
-+      hits = '{0, 0, 0};
++      // Each round aims the object at the offset, from W - 3 to W, that is furthest from done, and aims a
++      // read of STATUS at W, each from the shortest write latency and its own delay seen so far. The
++      // earliest object counts its cut two core cycles before the shortest write's W, so the write waits a
++      // control cycle where the object must come earlier. A read at W tells the bit after W - 1 from the
++      // bit after W, so every offset must meet one, and the RUN_CUT check judges it. Index i of hits and
++      // reads is the offset i - 3.
++      hits = '{0, 0, 0, 0};
++      reads = '{0, 0, 0, 0};
 +      rounds = 0;
-+      same_edge_reads = 0;
 +      write_latency = 10;
 +      object_lead = 6;
-+      while (rounds < 60 && (hits[0] < 3 || hits[1] < 3 || hits[2] < 3 || same_edge_reads < 3)) begin
++      read_lead = 3;
++      while (rounds < 120 && !race_done(hits, reads)) begin
 +        longint start;
 +        longint counted;
 +        longint offset;
 +        int target;
++        int aim;
++        int write_wait;
 +        int delay;
++        int read_delay;
 +        bit expected;
 +        logic [31:0] value;
-+        target = (hits[0] <= hits[1] && hits[0] <= hits[2]) ? -2 : (hits[1] <= hits[2]) ? -1 : 0;
-+        delay = max_int(0, write_latency + target - object_lead);
++        target = 0;
++        for (int i = 1; i < 4; i++)
++          if (race_need(hits[i], reads[i]) < race_need(hits[target], reads[target])) target = i;
++        aim = write_latency + target - 3 - object_lead;
++        write_wait = (aim < 0) ? 2 * ((1 - aim) / 2) : 0;
++        delay = aim + write_wait;
++        read_delay = max_int(0, write_latency + write_wait - read_lead);
 +        write_register(ADDR_STATUS, STATUS_RUN_CUT);
 +        wait_ctrl_middle();
 +        start = core_cycle;
 +        fork
 +          begin
 +            wait_ctrl_middle();
++            wait_core_cycles(write_wait);
 +            write_register(ADDR_STATUS, STATUS_RUN_CUT);
 +          end
 +          begin
@@ -267,7 +292,7 @@
 +          end
 +          begin
 +            logic [31:0] ignored;
-+            wait_core_cycles(max_int(0, write_latency - 3 + rng.range(-2, 1)));
++            wait_core_cycles(read_delay);
 +            read_register(ADDR_STATUS, ignored);
 +            read_edge = read_data_cycle;
 +          end
@@ -276,11 +301,14 @@
 +        wait_core_cycles(8);
 +        counted = object_log[$] + CUT_COUNT_DELAY;
 +        offset = counted - write_response_cycle;
-+        write_latency = min_int(write_latency, int'(write_response_cycle - start));
++        write_latency = min_int(write_latency, int'(write_response_cycle - start) - write_wait);
 +        object_lead = int'(counted - start) - delay;
++        read_lead = int'(read_edge - start) - read_delay;
 +        expected = offset >= -1;
-+        if (offset >= -2 && offset <= 0) hits[offset + 2]++;
-+        if (read_edge == write_response_cycle) same_edge_reads++;
++        if (offset >= -3 && offset <= 0) begin
++          hits[offset + 3]++;
++          if (read_edge == write_response_cycle) reads[offset + 3]++;
++        end
 +        read_register(ADDR_STATUS, value);
 +        if (value[8] != expected)
 +          fail($sformatf("STATUS.RUN_CUT reads %0d after a cut counted %0d core cycles from the clear's BVALID edge",
@@ -289,15 +317,15 @@
 +        wait_idle(3000, "a cut racing its clear");
 +        rounds++;
 +      end
-+      note($sformatf("in %0d rounds, cuts counted 2, 1 and 0 core cycles before the clear's BVALID edge: %0d, %0d and %0d; %0d reads took their data at that edge",
-+                     rounds, hits[0], hits[1], hits[2], same_edge_reads));
-+      if (hits[0] < 3 || hits[1] < 3 || hits[2] < 3 || same_edge_reads < 3)
-+        fail("bench: the cut did not meet its clear at every offset, or no read met the clear");
++      note($sformatf("in %0d rounds, cuts counted 3, 2, 1 and 0 core cycles before the clear's BVALID edge: %0d, %0d, %0d and %0d, with a read at that edge %0d, %0d, %0d and %0d times",
++                     rounds, hits[0], hits[1], hits[2], hits[3], reads[0], reads[1], reads[2], reads[3]));
++      if (!race_done(hits, reads))
++        fail("bench: a cut offset from W - 3 to W did not meet its clear three times, or met no read at W");
 +      check_counters(1'b1, "after the cuts racing their clears");
      endtask
  
      // Resets of one domain alone in mid-traffic, each followed by an access in its first cycle
-@@ -2503,6 +2707,50 @@
+@@ -2561,6 +2793,50 @@
        end
        send_plan(plan_random_event(pool, 8, 100, 300, 10));
        wait_idle(6000, "events after the control reset during a table write");
@@ -348,7 +376,7 @@
      endtask
  
      // Resets at their minimum length of 70 ns, alone and together, and swept over the phases of a crossing
-@@ -2532,7 +2780,7 @@
+@@ -2590,7 +2866,7 @@
          read_register(ADDR_STATUS, status);
          polls++;
        end
