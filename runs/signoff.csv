@@ -5,19 +5,19 @@ coboconk_rrg,bench_object_interval_cycles,8
 coboconk_rrg,bench_object_latency_cycles,19
 coboconk_rrg,bench_workload_end_ns,251820
 coboconk_rrg,bench_workload_start_ns,201556
-coboconk_rrg,cell_area_um2,733700
+coboconk_rrg,cell_area_um2,732259
 coboconk_rrg,core_area_um2,5.1617e+06
 coboconk_rrg,die_area_um2,5.26265e+06
-coboconk_rrg,excepted_endpoints,104
+coboconk_rrg,excepted_endpoints,100
 coboconk_rrg,exceptions,15
-coboconk_rrg,hold_slack_ns,0.079255
+coboconk_rrg,hold_slack_ns,0.096999
 coboconk_rrg,max_delays_ns,6
 coboconk_rrg,period_ns,8.5106
-coboconk_rrg,power_mw,34.0719
-coboconk_rrg,setup_slack_ns,0.11213
+coboconk_rrg,power_mw,34.4126
+coboconk_rrg,setup_slack_ns,0.091832
 coboconk_rrg,synth_cells,28600
-coboconk_rrg,timed_endpoints,24424
-coboconk_rrg,wire_length_um,3.57072e+06
+coboconk_rrg,timed_endpoints,24476
+coboconk_rrg,wire_length_um,3.56438e+06
 coboconk_rrg_respin,bench_eoe_latency_cycles,6
 coboconk_rrg_respin,bench_event_cycles,280
 coboconk_rrg_respin,bench_object_interval_cycles,8
