@@ -24,16 +24,16 @@ coboconk_rrg_respin,bench_object_interval_cycles,8
 coboconk_rrg_respin,bench_object_latency_cycles,19
 coboconk_rrg_respin,bench_workload_end_ns,251820
 coboconk_rrg_respin,bench_workload_start_ns,201556
-coboconk_rrg_respin,cell_area_um2,733700
+coboconk_rrg_respin,cell_area_um2,732259
 coboconk_rrg_respin,core_area_um2,5.1617e+06
 coboconk_rrg_respin,die_area_um2,5.26265e+06
-coboconk_rrg_respin,excepted_endpoints,104
+coboconk_rrg_respin,excepted_endpoints,100
 coboconk_rrg_respin,exceptions,15
-coboconk_rrg_respin,hold_slack_ns,0.079255
+coboconk_rrg_respin,hold_slack_ns,0.096999
 coboconk_rrg_respin,max_delays_ns,6
 coboconk_rrg_respin,period_ns,8.5106
-coboconk_rrg_respin,power_mw,34.0777
-coboconk_rrg_respin,setup_slack_ns,0.11213
+coboconk_rrg_respin,power_mw,34.4126
+coboconk_rrg_respin,setup_slack_ns,0.091832
 coboconk_rrg_respin,synth_cells,28649
-coboconk_rrg_respin,timed_endpoints,24424
-coboconk_rrg_respin,wire_length_um,3.571e+06
+coboconk_rrg_respin,timed_endpoints,24476
+coboconk_rrg_respin,wire_length_um,3.56459e+06
