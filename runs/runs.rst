@@ -166,3 +166,33 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations, DRC and LVS clean; one pin 1 ps over its slew limit
      - 733,119 (spare check)
      - 2026-12-26-spare-share
+   * - control tree without its root chain, for comparison
+     - 3b6c5bd with CLOCK_BALANCE=0, on the placement of the rebuilt base
+     - clock tree and its repair
+     - placement estimate: core to control -0.294
+     - not judged
+     - -0.299 (fast), before global-route repair; 1,344 hold cells
+     - not routed
+     - not routed
+     - not judged
+     - 2026-12-26-closure
+   * - rebuilt base, repair stage on a copy of the earlier ECO database
+     - 3b6c5bd, make eco-repair with ECO_HOLD_SLACK=0.12 and one round
+     - 175 delay cells, then a stop with a failure (3 pins under 0.12 ns)
+     - +0.098 (extracted, slow)
+     - 0
+     - +0.118 (fast), extracted
+     - none
+     - not judged
+     - not judged
+     - 2026-12-26-closure
+   * - rebuilt base
+     - 3b6c5bd, working build, make signoff-record
+     - GDS, timing ECO, repair stage (one round), whole sign-off, SIGNOFF PASS, every project check passed
+     - +0.092 (sign-off, max RC)
+     - 0
+     - +0.097, sign-off
+     - none
+     - 0 router violations, no open, DRC and LVS clean
+     - 732,259
+     - 2026-12-26-closure
