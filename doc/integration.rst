@@ -154,7 +154,7 @@ Test
 Hand-off views
 --------------
 
-Each revision has a folder of views of its own, named after it. Revision 2 is the metal-only respin with change A on revision 1's routed database. Change B awaits the trigger group's approval, and the name "revision 2 with change B" is kept for the revision that will carry both changes.
+Each revision has a folder of views of its own, named after it. Revision 2 is the metal-only respin with change A on revision 1's routed database. Change B awaits the trigger group's approval. It is prepared as its own step on revision 2's database, and revision 2 is handed off both without it and with it.
 
 .. list-table::
    :header-rows: 1
@@ -172,9 +172,9 @@ Each revision has a folder of views of its own, named after it. Revision 2 is th
      - ``build/views/revision_2/``
      - ``make respin-views``
    * - revision 2 with change B
-     - not built
+     - change B's database on revision 2's
      - ``build/views/revision_2_with_change_B/``
-     - ``make views`` with ``VIEWS_DIR`` set to that folder and ``VIEWS_ODB`` to its database
+     - ``make respin-b-views``
 
 The Liberty models, SPEF and SDC are written at three corners: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM models at -55 C). Each corner, and each mode at each corner, is written in an OpenROAD session of its own, and ``make -j3 views`` runs the sessions side by side. Every view but the GDS begins with a comment line that names its revision, and also its corner and mode where it has them.
 
@@ -211,7 +211,7 @@ Constraints in the views
 
 The project's constraints count each port budget from the mean clock arrival at the registers, which a procedure of the sign-off tool measures on the layout while the SDC is read. The handed-off SDC needs no such procedure. It is written from the project's SDC on the final database and the corner's SPEF, in the way sign-off reads it, and every port delay is a plain number against the clock edge at the block's clock port. The clocks are propagated, and there is no ``set_clock_latency``.
 
-The clock latency is held in the port delays. For each clock the procedure picks the register whose arrival is nearest the domain's mean at the corner. An input delay is the budget plus that register's clock latency, and an output delay is the budget less it, with the late latency in the ``-max`` value and the early one in the ``-min`` value, both under the 5% derates. The SDC's header lists the register and both latencies of each clock. Since the latency changes with the corner, there is one SDC for each mode and corner. At slow, for example, revision 1's core clock reaches ``u_chain_sweeper.touched[20]`` at 1.993 ns late and 1.803 ns early:
+The clock latency is held in the port delays. For each clock the procedure picks the register whose arrival is nearest the domain's mean at the corner. An input delay is the budget plus that register's clock latency, and an output delay is the budget less it, with the late latency in the ``-max`` value and the early one in the ``-min`` value, both under the 5% derates. The SDC's header lists the register and both latencies of each clock. Since the latency changes with the corner, there is one SDC for each mode and corner. At slow, for example, revision 1 of the base of 1b64f86 had its core clock reach ``u_chain_sweeper.touched[20]`` at 1.993 ns late and 1.803 ns early:
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +258,7 @@ Spare cells and the respin's use of them
 
 The change columns are the same in every revision's map. A spare is wired as its change's column says in each revision that contains the change, and tied off in the others. Change A's column comes from revision 2's database, compared with revision 1's, so ``make respin`` must have run before ``make views``. Change B's column comes from the database of revision 2 with change B, compared with revision 2's, once that database exists (``VIEWS_CHANGE_B_ODB``, by default the flow's ``respin_b`` results).
 
-Revision 1 has 899 spare cells in 103 clusters on a grid of about 200 um (50 ``sg13g2_sdfrbpq_1`` on ``clk_core``, each in a core scan chain, and 849 gates of 14 kinds), with their inputs on 329 tie cells of their own (spare-cell check on the signed-off database). They take 1.56% of that database's cell area, short of the 2% target, and signoff/pending lists it.
+Revision 1 has 1,165 spare cells in 103 clusters on a grid of about 200 um, with their inputs on 411 tie cells of their own (spare-cell check on the rebuilt base's ECO database, record closure). There are 77 ``sg13g2_sdfrbpq_1``, 65 on ``clk_core``, 8 on ``clk_ctrl`` in the clusters nearest the control registers and 4 on ``clk_link`` near the FIFO's link side, each in a scan chain of its own clock, and 1,088 gates of 14 kinds. They take 2.11% of that database's cell area.
 
 Revision 2 uses one of them for change A:
 
@@ -266,12 +266,12 @@ Revision 2 uses one of them for change A:
    :header-rows: 1
 
    * - spare
-     - cell, cluster, place
+     - cell, cluster
      - inputs
      - output
-   * - ``spare_50_4``
-     - ``sg13g2_and2_1``, cluster 50, (2317.92, 910.98) um, 84 um from the gate that it feeds
+   * - ``spare_50_5``
+     - ``sg13g2_and2_1``, cluster 50, 81.5 um from the gate that it feeds
      - ``u_chain_sweeper.headroom[3]`` and ``headroom[4]``, taken off that gate's inputs C and D
      - ``respin_a_headroom_3_and_4``, on inputs C and D of the compare's ``sg13g2_or4_1``
 
-The tie net that its inputs left, ``spare_50_tie2_low``, is routed again with the other three changed nets. Every other spare stays free in revision 2. Change B is not built. It would take one spare flop on ``clk_core`` and about eight gates near ``ctrl_regs``.
+The tie net that its inputs left is routed again with the other three changed nets. Every other spare stays free in revision 2. Change B takes one spare flop on ``clk_core`` and eight gates near ``ctrl_regs`` from revision 2, as the plan's gate table gives them, and its map column names each; its script finds them by query, so the cells are named in the map of the database that it was run on.
