@@ -101,12 +101,14 @@ signoff-early:
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # The test command of CI: bench, coverage and mutants, the flow through global placement with its
-# checks, the early sign-off of the placed database, and the floorplan and scan targets
+# checks, the early sign-off of the placed database, and the floorplan and scan targets. The spares are
+# sized for the routed area, so on the placed database their share is judged against the placed area
+# grown by the flow's figure of 1.286 (flow/spares.tcl).
 ci: signoff-function flow-ci signoff-early ci-checks
 
 ci-checks:
 	$(MAKE) check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) check-spares CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-spares CHECK_ODB=$(RESULTS)/3_3_place_gp.odb SPARE_AREA_GROWTH=1.286
 	$(MAKE) check-xcheck
 	$(MAKE) check-floorplan-fails CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-xcheck-fails

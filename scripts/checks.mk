@@ -39,7 +39,8 @@ check-floorplan:
 	ODB=$(CHECK_ODB) FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) $(CHECK_OPENROAD) scripts/floorplan.tcl
 
 check-spares:
-	ODB=$(CHECK_SPARE_ODB) MAP=$(CHECK_BUILD)/spare_cells.tsv $(CHECK_OPENROAD) scripts/spares.tcl
+	ODB=$(CHECK_SPARE_ODB) MAP=$(CHECK_BUILD)/spare_cells.tsv SPARE_AREA_GROWTH=$(SPARE_AREA_GROWTH) \
+	  $(CHECK_OPENROAD) scripts/spares.tcl
 
 check-clocktree:
 	ODB=$(CHECK_TREE_ODB) SPEF=$(CHECK_SPEF) $(CHECK_OPENROAD) scripts/clocktree.tcl

@@ -104,9 +104,18 @@ close $map
 check_result spare_map NOTE "[llength $spares] cells in $map_file, [llength $used] in use: [join $used {, }]"
 
 # Area share
-set share [expr { 100.0 * $spare_area / $cell_area }]
+# The target is a share of the routed cell area. On a placed database SPARE_AREA_GROWTH gives the growth
+# to the routed area, and the share is then an estimate.
+set growth 1.0
+if { [info exists ::env(SPARE_AREA_GROWTH)] && $::env(SPARE_AREA_GROWTH) != "" } {
+  set growth $::env(SPARE_AREA_GROWTH)
+}
+set share [expr { 100.0 * $spare_area / ($cell_area * $growth) }]
 set summary [format "%.2f%% of the cell area (target 2%%, 2.0 to 2.5), %.0f of %.0f um2 in %d clusters, %d tie cells apart" \
   $share $spare_area $cell_area [dict size $clusters] $ties]
+if { $growth != 1.0 } {
+  append summary [format ", estimated for the routed area with a growth of %s" $growth]
+}
 if { $share >= 2.0 && $share <= 2.5 } {
   check_result spare_area PASS $summary
 } else {

@@ -18,7 +18,7 @@ VIEWS_OPENROAD ?= openroad -exit -no_init -threads 4
 # column is filled once its database exists.
 VIEWS_REVISION_1_ODB ?= $(ECO_RESULTS)/6_final.odb
 VIEWS_REVISION_2_ODB ?= $(RESPIN_RESULTS)/6_final.odb
-VIEWS_CHANGE_B_ODB ?= $(wildcard $(WORK_HOME)/results/ihp-sg13g2/coboconk_rrg/respin_b/6_final.odb)
+VIEWS_CHANGE_B_ODB ?= $(wildcard $(RESPIN_B_RESULTS)/6_final.odb)
 
 # Revision 2's folder for make respin-views
 
