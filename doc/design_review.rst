@@ -126,7 +126,7 @@ Change B was reviewed before its ECO script was written, from the interface spec
      - The clear runs from control flops through an existing gate, an or2, the o21ai and the merge nand2 into the spare flop on ``clk_core``, and its hold check sets a control launch against a core capture at the same edge. With the plan's figures at slow (core insertion 2.362 ns less up to 0.577 ns of skew, control tree 0.6 to 0.9 ns, 5% derate, 0.05 ns of hold uncertainty and the 0.10 ns port allowance) the path must take 1.17 to 2.06 ns. Its shortest branch, from ``write_data[8]`` through its inverter, takes about 0.86 ns by the kit's slow Liberty before wire. It is thus 0.3 to 1.2 ns short, and about 0.75 ns at the middle of the ranges. The gate table has no delay stage, and the spare mix has no delay cell and only one ``sg13g2_buf_4`` (about 0.15 ns) in every 18 cells. A path that short lets the clear act at W - 2 and not at W, which keeps a cut counted at W - 2 against the outcome table, and sign-off fails on hold.
      - medium
      - The rebuilt base delays the control tree's root to the core tree's mean arrival (plan, section Clock tree), so a control launch and a core capture at the same edge arrive within about 0.3 ns and the clear path needs only the ordinary hold margin. The core flop is therefore kept, and sign-off of change B times the path at both corners. Had the control tree stayed 1.5 ns early, RUN_CUT would have gone into a spare flop on ``clk_ctrl``.
-     - hold and setup at slow and fast in the sign-off of change B, and testbench run axi with its race rounds judged against the changed read column
+     - sign-off of change B on the rebuilt base: SIGNOFF PASS, the clear path's hold +0.311 ns at fast by the ECO script's own timing (on the base of 1b64f86 it missed by 0.041 ns)
    * - R21
      - ID reads 0x52524701 in revision 1, in revision 2 and in revision 2 with change B, since neither patch changes it, and RUN_CUT reads 0 wherever change B is absent. On a part without change B, software that reads STATUS after an object with four runs of 30 modules finds bit 8 at 0 and the same ID as on a part with change B, so it takes the cut as absent. The interface specification also counts three revisions but calls two of them revision 2, while the flow's comments call change A's database revision B.
      - medium

@@ -482,6 +482,8 @@ We chose write 1 to clear. A clear on a STATUS read would take one spare gate in
 
 Synthesis folded both nets that the table above lists for change B, in the synthesized netlist of the base as in the netlist of the signed-off database. There is no STATUS write strobe. The clear of TABLE_ERROR is a nor4 of the inverted ``write_data[3]``, the inverted write handshake (a nand2 of ``aw_held`` and ``w_held``), and the two inverted halves of the address compare (``write_addr[3:2]`` equal to 2'b10 and ``write_addr[11:4]`` equal to 0). Read-data bit 8 of STATUS is a constant 0, which synthesis removed, and no tie cell drives it. Bit 8 of ``s_axi_rdata`` is a nand4 of and-or-invert terms of the other registers. Both must therefore be rebuilt from spare gates. The change taps the three inverted nets of the TABLE_ERROR clear, the inverter of ``write_data[8]``, and the active-low STATUS read select of the live bits.
 
+On the rebuilt base, ``make respin-b`` found every tapped net by query and took the spare flop ``spare_15_0`` on ``clk_core`` and eight gates from clusters 0, 3, 15, 27 and 40, the farthest 130 um from the cells that it connects. It routed 27 nets again, and the clear path kept 0.311 ns of hold at fast and the read path 4.3 ns of setup at slow. Sign-off of revision 2 with change B passed, with its layers through Cont equal to revision 1's (record closure).
+
 .. list-table::
    :header-rows: 1
 

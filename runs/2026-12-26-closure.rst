@@ -149,3 +149,26 @@ Every project check passed on the ECO's database, the eight scan chains shifted 
      - 3.564 m
 
 Revision 2 on the rebuilt base takes ``spare_50_5`` (``sg13g2_and2_1``, 81.5 um from the compare's or4), routes four nets again, and its layer XOR through Cont against revision 1 is empty. The layout is in 2026-12-26-closure.png. The clean-checkout ``make signoff`` of these scripts is recorded in runs.rst.
+
+Revision 2 with change B
+------------------------
+
+``make respin-b`` (script of 2ef1d1b) on revision 2 of the rebuilt base, 4 threads, took nine spares and routed 27 nets again:
+
+.. code-block:: text
+
+   flag                 spare_15_0     sg13g2_sdfrbpq_1   at (311.52, 514.08) um, 118.9 um from its cells
+   set                  spare_40_9     sg13g2_nor2_1      at (318.24, 914.76) um, 61.5 um from its cells
+   clear, write half    spare_0_6      sg13g2_or2_1       at (327.36, 113.40) um, 130.2 um from its cells
+   clear, address half  spare_15_6     sg13g2_or2_1       at (314.40, 517.86) um, 118.7 um from its cells
+   hold                 spare_3_1      sg13g2_o21ai_1     at (322.08, 313.74) um, 68.1 um from its cells
+   merge                spare_15_7     sg13g2_nand2_1     at (328.80, 517.86) um, 63.6 um from its cells
+   read select          spare_15_3     sg13g2_inv_1       at (320.64, 525.42) um, 75.8 um from its cells
+   read term            spare_15_1     sg13g2_nand2_1     at (310.56, 517.86) um, 64.5 um from its cells
+   read-data mux bit    spare_27_3     sg13g2_and2_1      at (330.24, 710.64) um, 87.5 um from its cells
+   respin B: clear hold slack at fast 0.311 ns
+   CHECK respin_xor_front PASS 5 front-end layers through Cont are equal
+   CHECK respin_gates PASS spare cells taken from their tie cells: 9, at most 30
+   SIGNOFF PASS coboconk_rrg_respin_b: 31 passed; not applicable: levels, faults, record
+
+On the base of 1b64f86, where the control tree was not balanced, the same script's clear path missed hold by 0.041 ns at fast (review row R20). The router kept its own wires on 88 nets near the touched ones, where change A kept 12, so change B's metal differs from revision 2's over a wider area; the frozen check and the XOR through Cont both pass.

@@ -37,3 +37,22 @@ coboconk_rrg_respin,setup_slack_ns,0.091832
 coboconk_rrg_respin,synth_cells,28649
 coboconk_rrg_respin,timed_endpoints,24476
 coboconk_rrg_respin,wire_length_um,3.56459e+06
+coboconk_rrg_respin_b,bench_eoe_latency_cycles,6
+coboconk_rrg_respin_b,bench_event_cycles,280
+coboconk_rrg_respin_b,bench_object_interval_cycles,8
+coboconk_rrg_respin_b,bench_object_latency_cycles,19
+coboconk_rrg_respin_b,bench_workload_end_ns,251820
+coboconk_rrg_respin_b,bench_workload_start_ns,201556
+coboconk_rrg_respin_b,cell_area_um2,732259
+coboconk_rrg_respin_b,core_area_um2,5.1617e+06
+coboconk_rrg_respin_b,die_area_um2,5.26265e+06
+coboconk_rrg_respin_b,excepted_endpoints,100
+coboconk_rrg_respin_b,exceptions,15
+coboconk_rrg_respin_b,hold_slack_ns,0.096999
+coboconk_rrg_respin_b,max_delays_ns,6
+coboconk_rrg_respin_b,period_ns,8.5106
+coboconk_rrg_respin_b,power_mw,34.4137
+coboconk_rrg_respin_b,setup_slack_ns,0.091832
+coboconk_rrg_respin_b,synth_cells,28821
+coboconk_rrg_respin_b,timed_endpoints,24479
+coboconk_rrg_respin_b,wire_length_um,3.56725e+06

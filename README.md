@@ -4,35 +4,35 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 ![routed layout of revision 1](runs/2026-12-26-closure.png)
 
-Revision 1 (the base) and revision 2 (the metal-only respin with change A) are **not yet signed off**: a revision is signed off only when one `make signoff` from a clean checkout gives SIGNOFF PASS and every project check passes, and that run is still to finish. The rebuilt base of commit 3b6c5bd gave SIGNOFF PASS (30 checks passed) in the project's build folder, with every project check passing, the spare share at 2.11% of the routed cell area and the `clk_core` skew at 0.461 ns (record closure in runs/). Revision 2 on that base also gave SIGNOFF PASS (31 checks passed, its goals of no cell added, removed, resized or moved included), its layer XOR through Cont is empty and it uses one spare gate. Revision 2 with change B awaits the trigger group's approval; its script, patches and configuration are ready and it is built in the project's build folder, but it is not part of `make signoff` and has no whole sign-off yet.
+Revision 1 (the base) and revision 2 (the metal-only respin with change A) are **not yet signed off**: a revision is signed off only when one `make signoff` from a clean checkout gives SIGNOFF PASS and every project check passes, and that run is still to finish. The rebuilt base of commit 3b6c5bd gave SIGNOFF PASS (30 checks passed) in the project's build folder, with every project check passing, the spare share at 2.11% of the routed cell area and the `clk_core` skew at 0.461 ns (record closure in runs/). Revision 2 on that base also gave SIGNOFF PASS (31 checks passed, its goals of no cell added, removed, resized or moved included), its layer XOR through Cont is empty and it uses one spare gate. Revision 2 with change B awaits the trigger group's approval. It is built on revision 2 of the rebuilt base in the project's build folder (`make respin-b`, nine spare cells) and gave SIGNOFF PASS under its own configuration (31 checks passed), with its XOR through Cont against revision 1 empty, but it is not yet part of `make signoff`.
 
 ## Targets and results
 
-Figures come from the sign-offs of the rebuilt base and of revision 2 on it in the project's build folder (commit 3b6c5bd, `make signoff-record` and `make respin-signoff-record`, record closure), unless the source says otherwise. Clock-tree figures use sign-off's extracted parasitics. Revision 2 keeps every cell and every layer through Cont of revision 1, so only its timing, power and spare use can differ.
+Figures come from the sign-offs of the rebuilt base and of both respins on it in the project's build folder (the flow and ECO of commit 3b6c5bd, then `make signoff-record`, `make respin-signoff-record` and, at 2ef1d1b's script, `make respin-b-signoff-record`; record closure), unless the source says otherwise. Clock-tree figures use sign-off's extracted parasitics. Both respins keep every cell and every layer through Cont of revision 1, so only their timing, power and spare use can differ.
 
-| target | required | revision 1 | revision 2 | source |
-|---|---|---|---|---|
-| object interval | at most 8 cycles | 8 | 8 | bench, workload run |
-| object to last window write | at most 19 cycles | 19 | 19 | bench, latency monitor |
-| marker to first request in the FIFO | at most 7 cycles | 6 | 6 | bench, latency monitor |
-| event at 400 kHz | at most 293 cycles | 280 | 280 | bench, latency monitor |
-| setup at slow, 5% OCV, extracted | met | +0.092 ns | +0.092 ns | sign-off |
-| hold at slow and fast, extracted | met | +0.097 ns | +0.097 ns | sign-off |
-| clock skew per domain | at most 0.6 ns | clk_core 0.461 ns, clk_ctrl 0.245, clk_link 0.237 at slow; 0.273, 0.140, 0.126 at fast | same tree | check-clocktree with sign-off's SPEF |
-| core insertion delay | at most 3.0 ns | 2.251 ns at slow, 1.075 ns at fast | same tree | check-clocktree with sign-off's SPEF |
-| clock-pin slew | at most 150 ps at typical | pass | pass | sign-off clocks |
-| slew, capacitance, fanout | within the kit's limits | pass | pass | sign-off electrical |
-| static IR drop | at most 3% per rail | pass | pass | sign-off ir |
-| starting utilization | 52% | 51.8% at the floorplan | same | check-floorplan |
-| outline | about 1.5:1, rectangular | 1.491:1, 2801.28 x 1878.66 um die (5.263 mm2) | same | check-floorplan, sign-off goals |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation, no open | no router violation, no open | sign-off routing |
-| power grid | Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape | same | check-topmetal2 |
-| spare cells | 2% of cell area, within 150 um, gates and scan flops on the clock tree and in the chains | 2.11% of the routed cell area, 139.7 um worst distance, 77 flops (65 core, 8 control, 4 link) in chains of their own clock | one gate used | check-spares on the ECO's database |
-| scan | every flop in a chain, shift simulated | 8 chains, 5,278 flops, all shift clean | same cells | check-scanshift on the ECO's database |
-| power in the workload | reported | 34.41 mW | 34.41 mW | sign-off power |
-| LVS | clean | pass | pass | sign-off lvs |
-| DRC | clean, no waiver | pass | pass | sign-off drc |
-| metal-only respin | at most 30 spare gates, no cell added, moved or resized, empty XOR through Cont | | 1 spare gate (`spare_50_5`), XOR empty, frozen cells | respin-gates, respin-xor, sign-off frozen and goals |
+| target | required | revision 1 | revision 2 | revision 2 with change B | source |
+|---|---|---|---|---|---|
+| object interval | at most 8 cycles | 8 | 8 | 8 | bench, workload run |
+| object to last window write | at most 19 cycles | 19 | 19 | 19 | bench, latency monitor |
+| marker to first request in the FIFO | at most 7 cycles | 6 | 6 | 6 | bench, latency monitor |
+| event at 400 kHz | at most 293 cycles | 280 | 280 | 280 | bench, latency monitor |
+| setup at slow, 5% OCV, extracted | met | +0.092 ns | +0.092 ns | +0.092 ns | sign-off |
+| hold at slow and fast, extracted | met | +0.097 ns | +0.097 ns | +0.097 ns | sign-off |
+| clock skew per domain | at most 0.6 ns | clk_core 0.461 ns, clk_ctrl 0.245, clk_link 0.237 at slow; 0.273, 0.140, 0.126 at fast | same tree | same tree | check-clocktree with sign-off's SPEF |
+| core insertion delay | at most 3.0 ns | 2.251 ns at slow, 1.075 ns at fast | same tree | same tree | check-clocktree with sign-off's SPEF |
+| clock-pin slew | at most 150 ps at typical | pass | pass | pass | sign-off clocks |
+| slew, capacitance, fanout | within the kit's limits | pass | pass | pass | sign-off electrical |
+| static IR drop | at most 3% per rail | pass | pass | pass | sign-off ir |
+| starting utilization | 52% | 51.8% at the floorplan | same | same | check-floorplan |
+| outline | about 1.5:1, rectangular | 1.491:1, 2801.28 x 1878.66 um die (5.263 mm2) | same | same | check-floorplan, sign-off goals |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation, no open | no router violation, no open | no router violation, no open | sign-off routing |
+| power grid | Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape | same | same | check-topmetal2 |
+| spare cells | 2% of cell area, within 150 um, gates and scan flops on the clock tree and in the chains | 2.11% of the routed cell area, 139.7 um worst distance, 77 flops (65 core, 8 control, 4 link) in chains of their own clock | one gate used | nine used | check-spares on the ECO's database |
+| scan | every flop in a chain, shift simulated | 8 chains, 5,278 flops, all shift clean | same cells | same cells | check-scanshift on the ECO's database |
+| power in the workload | reported | 34.41 mW | 34.41 mW | 34.41 mW | sign-off power |
+| LVS | clean | pass | pass | pass | sign-off lvs |
+| DRC | clean, no waiver | pass | pass | pass | sign-off drc |
+| metal-only respin | at most 30 spare gates, no cell added, moved or resized, empty XOR through Cont | | 1 spare gate (`spare_50_5`), XOR empty, frozen cells | 9 spare cells (one flop, eight gates), XOR against revision 1 empty, frozen cells | respin-gates, respin-xor, sign-off frozen and goals |
 
 Cell count: the size check counts 26,236 logic cells without buffers and ties at LANES = 8, the largest accepted value and the one nearest the specification's estimate of about 31,000 cells. The locked limit `cells = 62000` is a ceiling at twice that estimate, because synthesis settings alone move the count by about half, and the design is well inside it.
 
@@ -44,7 +44,7 @@ Closed: the interface specification, the plan and its review table (R1 to R24, R
 
 Closed since the last release of figures: the spare share, now sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.461 ns at slow against the 0.595 ns of the earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; and change B's specification, review (R20 to R24), patches and script.
 
-Open: the clean-checkout `make signoff` of the closing commit, which also rebuilds revision 2. The double-width rule on the clock trunk nets, which the timing ECO takes off before its route (row trunk_rule in signoff/pending, record eco-open-trunks). Revision 2 with change B: built on the rebuilt base in the project's build folder but without a whole sign-off; on the earlier base its clear path missed hold by 0.041 ns at fast, where the control tree was not yet balanced (review row R20). Release 1.0 (`signoff run --release` on each configuration) has not been run.
+Open: the clean-checkout `make signoff` of the closing commit, which rebuilds revisions 1 and 2; it is running and its result is not in this commit. Revision 2 with change B is not yet part of `make signoff`, so its sign-off rests on the working build. The double-width rule on the clock trunk nets, which the timing ECO takes off before its route (row trunk_rule in signoff/pending, record eco-open-trunks). The views of the rebuilt revisions and release 1.0 (`signoff run --release` on each configuration) have not been run.
 
 Known weaknesses: two mutants survive sign-off's mutant check. An inverted test enable of one of the rotator's bank clock gates changes nothing at the ports in either mode, because the registers behind that gate are read only in a cycle whose valid bit was loaded with them, and that load opens the gate anyway. The project's test-mode clocking check (`make check-testmode`) catches it inside the design, since sign-off's bench may not reach there. A region readback register that reloads every cycle is sampled only when the control side completes a table read, and from the request until then no beat is accepted and neither table's SRAM is read, so it reloads the value that it already holds and no sequence at the ports can tell it apart. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. The timing ECO takes the double-width rule off the clock trunk nets before its route, because the router reads the double-width wires back at single width and lays them again in part (record eco-open-trunks); the database handed off therefore has the trunk at single width, and the open-net stage lays any net that the route leaves open again.
 
