@@ -54,18 +54,18 @@ power-sources: floorplan
 	ODB=$(RESULTS)/2_floorplan.odb OUT=build/power/coboconk_rrg.power.toml \
 	  openroad -exit -no_init scripts/power_sources.tcl
 
-# Revisions 1 and 2 from the sources: the flow to GDS and the timing ECO of revision 1, then two branches
-# side by side, the whole sign-off of revision 1 in both modes with the project's checks on the ECO's
-# database (with sign-off's extracted parasitics; the floorplan check reads the placed database, whose
-# utilization it judges), and the respin of revision 2 with its checks and sign-off. The hand-off views of
-# both close the run. Every check runs, and any failure fails the target.
+# Every revision from the sources: the flow to GDS and the timing ECO of revision 1, then two branches side
+# by side, the whole sign-off of revision 1 in both modes with the project's checks on the ECO's database
+# (with sign-off's extracted parasitics; the floorplan check reads the placed database, whose utilization it
+# judges), and the respins of revision 2 and of revision 2 with change B with their checks and sign-off. The
+# hand-off views of all three close the run. Every check runs, and any failure fails the target.
 SIGNOFF_RESULTS = build/flow/results/ihp-sg13g2/coboconk_rrg/$(ECO_VARIANT)
 SIGNOFF_ODB = $(ECO_RESULTS)/6_final.odb
 RESPIN_CORES ?= 4
 signoff: eco power-sources
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-revision-1 signoff-revision-2 || status=1; \
-	$(MAKE) --no-print-directory -k views respin-views || status=1; \
+	$(MAKE) --no-print-directory -k views respin-views respin-b-views || status=1; \
 	exit $$status
 
 signoff-revision-1:
@@ -79,12 +79,15 @@ signoff-revision-1:
 	  CHECK_SCAN_ODB=$(SIGNOFF_ODB) CHECK_GDS=$(ECO_RESULTS)/6_final.gds || status=1; \
 	exit $$status
 
-# Revision 2 on revision 1's database, at RESPIN_CORES threads
+# Revision 2 on revision 1's database, then revision 2 with change B on revision 2's, at RESPIN_CORES threads
 signoff-revision-2:
 	@status=0; \
 	$(MAKE) --no-print-directory -k NUM_CORES=$(RESPIN_CORES) respin-synth respin respin-xor respin-gates \
 	  respin-gates-fails || status=1; \
 	$(MAKE) --no-print-directory NUM_CORES=$(RESPIN_CORES) respin-signoff || status=1; \
+	$(MAKE) --no-print-directory -k NUM_CORES=$(RESPIN_CORES) respin-b-synth respin-b respin-b-xor respin-b-gates \
+	  || status=1; \
+	$(MAKE) --no-print-directory NUM_CORES=$(RESPIN_CORES) respin-b-signoff || status=1; \
 	exit $$status
 
 .PHONY: signoff-revision-1 signoff-revision-2

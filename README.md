@@ -44,7 +44,7 @@ Closed: the interface specification, the plan and its review table (R1 to R24, R
 
 Closed since the last release of figures: the spare share, now sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.461 ns at slow against the 0.595 ns of the earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; and change B's specification, review (R20 to R24), patches and script.
 
-Open: the clean-checkout `make signoff` of the closing commit, which rebuilds revisions 1 and 2; it is running and its result is not in this commit. Revision 2 with change B is not yet part of `make signoff`, so its sign-off rests on the working build. The double-width rule on the clock trunk nets, which the timing ECO takes off before its route (row trunk_rule in signoff/pending, record eco-open-trunks). The views of the rebuilt revisions and release 1.0 (`signoff run --release` on each configuration) have not been run.
+Open: a clean-checkout `make signoff`. One is running on commit bc6603d, whose `make signoff` rebuilt revisions 1 and 2, and its result is not in this commit. Since then `make signoff` also rebuilds revision 2 with change B, whose sign-off so far rests on the working build. The double-width rule on the clock trunk nets, which the timing ECO takes off before its route (row trunk_rule in signoff/pending, record eco-open-trunks). The views of the rebuilt revisions and release 1.0 (`signoff run --release` on each configuration) have not been run.
 
 Known weaknesses: two mutants survive sign-off's mutant check. An inverted test enable of one of the rotator's bank clock gates changes nothing at the ports in either mode, because the registers behind that gate are read only in a cycle whose valid bit was loaded with them, and that load opens the gate anyway. The project's test-mode clocking check (`make check-testmode`) catches it inside the design, since sign-off's bench may not reach there. A region readback register that reloads every cycle is sampled only when the control side completes a table read, and from the request until then no beat is accepted and neither table's SRAM is read, so it reloads the value that it already holds and no sequence at the ports can tell it apart. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. The timing ECO takes the double-width rule off the clock trunk nets before its route, because the router reads the double-width wires back at single width and lays them again in part (record eco-open-trunks); the database handed off therefore has the trunk at single width, and the open-net stage lays any net that the route leaves open again.
 
@@ -57,11 +57,11 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make ci` | the test command: bench, coverage and mutants, the flow through global placement with its checks, the early sign-off of the placed database, the floorplan, scan, four-state and test-mode checks, and their failures on bad inputs |
 | `make place`, `make cts`, `make route`, `make final` | the flow stage by stage (results in build/flow) |
 | `make eco` | the timing ECO on the routed database, the open-net stage, and the repairs after the last route (`make eco-repair`), written as the variant `eco` |
-| `make signoff` | revisions 1 and 2 from the sources: the flow to GDS, the timing ECO, `signoff run signoff/coboconk_rrg.toml` in both modes on the ECO's database with the project's checks and their failing cases, beside it the respin of revision 2 with its XOR, gate count and `signoff run signoff/coboconk_rrg_respin.toml`, and the views of both; record compares with runs/signoff.csv |
+| `make signoff` | every revision from the sources: the flow to GDS, the timing ECO, `signoff run signoff/coboconk_rrg.toml` in both modes on the ECO's database with the project's checks and their failing cases, beside it the respins of revision 2 and of revision 2 with change B, each with its XOR, gate count and sign-off under its own configuration, and the views of all three; record compares with runs/signoff.csv |
 | `make signoff-record`, `make respin-signoff-record` | a whole sign-off that writes its figures to runs/signoff.csv, after a change that moves them |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
 | `make respin`, `make respin-synth`, `make respin-xor`, `make respin-gates`, `make respin-equiv`, `make respin-signoff` | revision 2 on revision 1's database, the netlist of the patched RTL, the layer XOR through Cont, the count of spare gates used, sign-off's equivalence, and the whole sign-off |
-| `make respin-b-rtl`, `make respin-b-bench` | the RTL and bench of revision 2 with change B, and its bench |
+| `make respin-b-rtl`, `make respin-b-bench`, `make respin-b`, `make respin-b-synth`, `make respin-b-xor`, `make respin-b-gates`, `make respin-b-equiv`, `make respin-b-signoff`, `make respin-b-views` | the same for revision 2 with change B, on revision 2's database |
 | `make views`, `make respin-views` | the hand-off views of revisions 1 and 2 (GDS, LEF, Liberty and SPEF at three corners, synthesized and final netlists, SDC per mode and corner, spare-cell map), checked, and the check's failure on a damaged copy |
 
 CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps. `make signoff` runs outside CI. On the rebuilt base, detailed routing alone took 1 hour 22 minutes on 8 threads, most of it in five rounds of antenna repair.
