@@ -196,3 +196,23 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations, no open, DRC and LVS clean
      - 732,259
      - 2026-12-26-closure
+   * - revision 2 and revision 2 with change B on the rebuilt base
+     - 3b6c5bd flow and ECO, change B script of 2ef1d1b, working build
+     - both respins, XOR, gate count, whole sign-off of each, SIGNOFF PASS (31 passed each)
+     - +0.092 (sign-off, max RC)
+     - 0
+     - +0.097, sign-off
+     - none
+     - DRC and LVS clean, XOR through Cont empty against revision 1
+     - 732,259
+     - 2026-12-26-closure
+   * - make signoff, clean checkout
+     - 3b6c5bd, fast-forwarded to bc6603d (runs/signoff.csv and unused targets) during the flow
+     - flow, timing ECO and repair stage, identical to the working build; stopped by the end of the session before sign-off
+     - +0.092 (ECO's extraction)
+     - 0
+     - +0.091 (fast), ECO's extraction
+     - none
+     - not judged
+     - not judged
+     - 2026-12-26-closure

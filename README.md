@@ -44,7 +44,7 @@ Closed: the interface specification, the plan and its review table (R1 to R24, R
 
 Closed since the last release of figures: the spare share, now sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.461 ns at slow against the 0.595 ns of the earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; and change B's specification, review (R20 to R24), patches and script.
 
-Open: a clean-checkout `make signoff`. One is running on commit bc6603d, whose `make signoff` rebuilt revisions 1 and 2, and its result is not in this commit. Since then `make signoff` also rebuilds revision 2 with change B, whose sign-off so far rests on the working build. The double-width rule on the clock trunk nets, which the timing ECO takes off before its route (row trunk_rule in signoff/pending, record eco-open-trunks). The views of the rebuilt revisions and release 1.0 (`signoff run --release` on each configuration) have not been run.
+Open: a clean-checkout `make signoff` to the end. One was started on commit 3b6c5bd (fast-forwarded to bc6603d while its flow ran, a change of runs/signoff.csv and of targets that it did not use), whose `make signoff` rebuilt revisions 1 and 2. Its flow, timing ECO and repair stage gave the working build's figures line for line (the same ECO log lines, the same two open nets, the same three repairs and no miss after them), but the session ended before its sign-off, and it has no result. Since then `make signoff` also rebuilds revision 2 with change B, whose sign-off so far rests on the working build. The double-width rule on the clock trunk nets, which the timing ECO takes off before its route (row trunk_rule in signoff/pending, record eco-open-trunks). The hand-off views of revision 2 with change B were built and checked in the working build (`make respin-b-views`, and the check failed on its damaged copies as it should); those of revisions 1 and 2 on the rebuilt base were not. Release 1.0 is not made: `signoff run --release` on revision 1 was started in the working build and did not finish, and it has not been run on the other two configurations.
 
 Known weaknesses: two mutants survive sign-off's mutant check. An inverted test enable of one of the rotator's bank clock gates changes nothing at the ports in either mode, because the registers behind that gate are read only in a cycle whose valid bit was loaded with them, and that load opens the gate anyway. The project's test-mode clocking check (`make check-testmode`) catches it inside the design, since sign-off's bench may not reach there. A region readback register that reloads every cycle is sampled only when the control side completes a table read, and from the request until then no beat is accepted and neither table's SRAM is read, so it reloads the value that it already holds and no sequence at the ports can tell it apart. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. The timing ECO takes the double-width rule off the clock trunk nets before its route, because the router reads the double-width wires back at single width and lays them again in part (record eco-open-trunks); the database handed off therefore has the trunk at single width, and the open-net stage lays any net that the route leaves open again.
 
