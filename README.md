@@ -4,7 +4,7 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 ![routed layout of revision 1](runs/2026-12-26-closure.png)
 
-Revision 1 (the base) and revision 2 (the metal-only respin with change A) are **not yet signed off**: a revision is signed off only when one `make signoff` from a clean checkout gives SIGNOFF PASS and every project check passes, and that run is still to finish. The rebuilt base of commit 3b6c5bd gave SIGNOFF PASS (30 checks passed) in the project's build folder, with every project check passing, the spare share at 2.11% of the routed cell area and the `clk_core` skew at 0.461 ns (record closure in runs/). Revision 2 on that base also gave SIGNOFF PASS (31 checks passed, its goals of no cell added, removed, resized or moved included), its layer XOR through Cont is empty and it uses one spare gate. Revision 2 with change B awaits the trigger group's approval. It is built on revision 2 of the rebuilt base in the project's build folder (`make respin-b`, nine spare cells) and gave SIGNOFF PASS under its own configuration (31 checks passed), with its XOR through Cont against revision 1 empty. `make signoff` now rebuilds it too, but no clean-checkout run has done so yet.
+Revision 1 (the base) and revision 2 (the metal-only respin with change A) are **not yet signed off**: a revision is signed off only when one `make signoff` from a clean checkout gives SIGNOFF PASS and every project check passes, and no such run of the rebuilt base has finished yet. The rebuilt base of commit 3b6c5bd gave SIGNOFF PASS (30 checks passed) in the project's build folder, with every project check passing, the spare share at 2.11% of the routed cell area and the `clk_core` skew at 0.461 ns (record closure in runs/). Revision 2 on that base also gave SIGNOFF PASS (31 checks passed, its goals of no cell added, removed, resized or moved included), its layer XOR through Cont is empty and it uses one spare gate. Revision 2 with change B awaits the trigger group's approval. It is built on revision 2 of the rebuilt base in the project's build folder (`make respin-b`, nine spare cells) and gave SIGNOFF PASS under its own configuration (31 checks passed), with its XOR through Cont against revision 1 empty. `make signoff` now rebuilds it too, but no clean-checkout run has done so yet.
 
 ## Targets and results
 
