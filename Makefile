@@ -73,21 +73,23 @@ signoff-revision-1:
 	$(SIGNOFF) -j $(NUM_CORES) -D results=$(SIGNOFF_RESULTS) --out $(SIGNOFF_OUT) || status=1; \
 	SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
-	  $(MAKE) -k checks CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(SIGNOFF_ODB) CHECK_FINAL_ODB=$(SIGNOFF_ODB) \
+	  $(MAKE) -j 1 -k checks CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(SIGNOFF_ODB) CHECK_FINAL_ODB=$(SIGNOFF_ODB) \
 	  CHECK_SCAN_ODB=$(SIGNOFF_ODB) CHECK_SPARE_ODB=$(SIGNOFF_ODB) CHECK_GDS=$(ECO_RESULTS)/6_final.gds || status=1; \
-	$(MAKE) -k checks-fails CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(SIGNOFF_ODB) CHECK_FINAL_ODB=$(SIGNOFF_ODB) \
+	$(MAKE) -j 1 -k checks-fails CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(SIGNOFF_ODB) CHECK_FINAL_ODB=$(SIGNOFF_ODB) \
 	  CHECK_SCAN_ODB=$(SIGNOFF_ODB) CHECK_GDS=$(ECO_RESULTS)/6_final.gds || status=1; \
 	exit $$status
 
-# Revision 2 on revision 1's database, then revision 2 with change B on revision 2's, at RESPIN_CORES threads
+# Revision 2 on revision 1's database, then revision 2 with change B on revision 2's, at RESPIN_CORES threads.
+# Each branch runs its steps one after another with -j 1: under the -j 2 of make signoff, the steps of one
+# list otherwise share its job slots, and the XOR and the GDS merge started before their inputs existed.
 signoff-revision-2:
 	@status=0; \
-	$(MAKE) --no-print-directory -k NUM_CORES=$(RESPIN_CORES) respin-synth respin respin-xor respin-gates \
+	$(MAKE) --no-print-directory -j 1 -k NUM_CORES=$(RESPIN_CORES) respin-synth respin respin-xor respin-gates \
 	  respin-gates-fails || status=1; \
-	$(MAKE) --no-print-directory NUM_CORES=$(RESPIN_CORES) respin-signoff || status=1; \
-	$(MAKE) --no-print-directory -k NUM_CORES=$(RESPIN_CORES) respin-b-synth respin-b respin-b-xor respin-b-gates \
+	$(MAKE) --no-print-directory -j 1 NUM_CORES=$(RESPIN_CORES) respin-signoff || status=1; \
+	$(MAKE) --no-print-directory -j 1 -k NUM_CORES=$(RESPIN_CORES) respin-b-synth respin-b respin-b-xor respin-b-gates \
 	  || status=1; \
-	$(MAKE) --no-print-directory NUM_CORES=$(RESPIN_CORES) respin-b-signoff || status=1; \
+	$(MAKE) --no-print-directory -j 1 NUM_CORES=$(RESPIN_CORES) respin-b-signoff || status=1; \
 	exit $$status
 
 .PHONY: signoff-revision-1 signoff-revision-2
@@ -143,7 +145,8 @@ eco: final
 	$(MAKE) --no-print-directory eco-repair
 	rm -f $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
 .PHONY: eco
 

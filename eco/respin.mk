@@ -46,7 +46,8 @@ respin:
 	$(RESPIN_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/respin.tcl RUN_LOG_NAME_STEM=6_0_respin
 	rm -f $(RESPIN_RESULTS)/6_final.odb $(RESPIN_RESULTS)/6_final.sdc
 	cp $(RESPIN_RESULTS)/6_1_fill.sdc $(RESPIN_RESULTS)/6_final.sdc
-	$(RESPIN_ORFS) do-6_report do-gds
+	$(RESPIN_ORFS) do-6_report
+	$(RESPIN_ORFS) do-gds
 
 # Every layer through Cont equal to the base's, and the interconnect changed
 respin-xor:
@@ -146,7 +147,8 @@ respin-b:
 	$(RESPIN_B_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/respin_b.tcl RUN_LOG_NAME_STEM=6_0_respin_b
 	rm -f $(RESPIN_B_RESULTS)/6_final.odb $(RESPIN_B_RESULTS)/6_final.sdc
 	cp $(RESPIN_B_RESULTS)/6_1_fill.sdc $(RESPIN_B_RESULTS)/6_final.sdc
-	$(RESPIN_B_ORFS) do-6_report do-gds
+	$(RESPIN_B_ORFS) do-6_report
+	$(RESPIN_B_ORFS) do-gds
 
 # Every layer through Cont equal to revision 1's
 respin-b-xor:
