@@ -216,3 +216,23 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - not judged
      - not judged
      - 2026-12-26-closure
+   * - make signoff, clean checkout
+     - ce84836, empty build folder, 8 threads
+     - every revision: GDS, timing ECO and repairs identical to the working build, SIGNOFF PASS for revisions 1 and 2 with record compared, every project check passed; change B's steps out of order, its sign-off without a GDS
+     - +0.092 (sign-off, max RC)
+     - 0
+     - +0.097, sign-off
+     - none
+     - 0 router violations, no open, DRC and LVS clean
+     - 732,259
+     - 2026-12-26-clean-signoff
+   * - change B and the views, again on that build folder
+     - 97d5d50 (change B), cf9a94e (views check of revision 1)
+     - change B's respin, XOR, gate count and sign-off; the views of all three revisions, checked, and the check failing on damaged copies
+     - +0.092 (sign-off, max RC)
+     - 0
+     - +0.097, sign-off
+     - none
+     - change B: 0 router violations, no open, DRC and LVS clean, SIGNOFF PASS (32 passed), record compared
+     - 732,259
+     - 2026-12-26-clean-signoff

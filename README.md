@@ -4,11 +4,11 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 ![routed layout of revision 1](runs/2026-12-26-closure.png)
 
-Revision 1 (the base) and revision 2 (the metal-only respin with change A) are **not yet signed off**: a revision is signed off only when one `make signoff` from a clean checkout gives SIGNOFF PASS and every project check passes, and no such run of the rebuilt base has finished yet. The rebuilt base of commit 3b6c5bd gave SIGNOFF PASS (30 checks passed) in the project's build folder, with every project check passing, the spare share at 2.11% of the routed cell area and the `clk_core` skew at 0.461 ns (record closure in runs/). Revision 2 on that base also gave SIGNOFF PASS (31 checks passed, its goals of no cell added, removed, resized or moved included), its layer XOR through Cont is empty and it uses one spare gate. Revision 2 with change B awaits the trigger group's approval. It is built on revision 2 of the rebuilt base in the project's build folder (`make respin-b`, nine spare cells) and gave SIGNOFF PASS under its own configuration (31 checks passed), with its XOR through Cont against revision 1 empty. `make signoff` now rebuilds it too, but no clean-checkout run has done so yet.
+Revision 1 (the base) and revision 2 (the metal-only respin with change A) are **signed off** at the specification's targets: one `make signoff` from a clean checkout of commit ce84836 with an empty build folder rebuilt them from the RTL and gave SIGNOFF PASS for each, 31 and 32 checks passed, with `record` compared against runs/signoff.csv and every project check passing (record clean-signoff in runs/). Revision 2 with change B awaits the trigger group's approval. In that same run its steps started before their inputs existed, a fault of the make target and not of the design, and its sign-off found no GDS. Commit 97d5d50 fixed the target, and change B's steps then ran again on the same build folder: its XOR through Cont against revision 1 is empty, it takes nine spare cells, and its sign-off gave SIGNOFF PASS (32 checks passed, `record` compared). `signoff run --release` gave SIGNOFF PASS on each of the three configurations. **Release 1.0 is not made**, since no single `make signoff` of the fixed target has yet run every revision to the end from an empty build folder (about 4 hours 10 minutes on 8 threads).
 
 ## Targets and results
 
-Figures come from the sign-offs of the rebuilt base and of both respins on it in the project's build folder (the flow and ECO of commit 3b6c5bd, then `make signoff-record`, `make respin-signoff-record` and, at 2ef1d1b's script, `make respin-b-signoff-record`; record closure), unless the source says otherwise. Clock-tree figures use sign-off's extracted parasitics. Both respins keep every cell and every layer through Cont of revision 1, so only their timing, power and spare use can differ.
+Figures come from the clean-checkout `make signoff` of commit ce84836 for revisions 1 and 2, and for revision 2 with change B from its steps run again at 97d5d50 on that run's build folder (record clean-signoff), unless the source says otherwise. They equal those of the project's build folder, whose timing ECO wrote the same database byte for byte. Clock-tree figures use sign-off's extracted parasitics. Both respins keep every cell and every layer through Cont of revision 1, so only their timing, power and spare use can differ.
 
 | target | required | revision 1 | revision 2 | revision 2 with change B | source |
 |---|---|---|---|---|---|
@@ -42,9 +42,9 @@ RTL freeze: the RTL was frozen at commit dbc5b88. From there on an RTL change ne
 
 Closed: the interface specification, the plan and its review table (R1 to R24, R20 to R24 for change B), the RTL of every unit at full size, the self-checking testbench with its reference model (12 runs), coverage and mutants, equivalence of the final netlist with the synthesis netlist and the RTL, the gate-level bench on both netlists, the functional and scan constraints, the floorplan with middle rows, pins, power grid, scan replacement and stitching, routing with no router violation, antennas, LVS, DRC, static IR drop, clock-domain crossings, and the project's checks of the targets that sign-off does not measure.
 
-Closed since the last release of figures: the spare share, now sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.461 ns at slow against the 0.595 ns of the earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; and change B's specification, review (R20 to R24), patches and script.
+Closed since the last release of figures: the spare share, now sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.461 ns at slow against the 0.595 ns of the earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; and change B's specification, review (R20 to R24), patches and script; the clean-checkout sign-off of revisions 1 and 2; change B's sign-off on that run's build folder; the hand-off views of all three revisions built and checked there, with the check failing on damaged copies; and `signoff run --release` with SIGNOFF PASS on each configuration.
 
-Open: a clean-checkout `make signoff` to the end. One was started on commit 3b6c5bd (fast-forwarded to bc6603d while its flow ran, a change of runs/signoff.csv and of targets that it did not use), whose `make signoff` rebuilt revisions 1 and 2. Its flow, timing ECO and repair stage gave the working build's figures line for line (the same ECO log lines, the same two open nets, the same three repairs and no miss after them), but the session ended before its sign-off, and it has no result. Since then `make signoff` also rebuilds revision 2 with change B, whose sign-off so far rests on the working build. The double-width rule on the clock trunk nets, which the timing ECO takes off before its route (row trunk_rule in signoff/pending, record eco-open-trunks). The hand-off views of revision 2 with change B were built and checked in the working build (`make respin-b-views`, and the check failed on its damaged copies as it should); those of revisions 1 and 2 on the rebuilt base were not. Release 1.0 is not made: `signoff run --release` on revision 1 was started in the working build and did not finish, and it has not been run on the other two configurations.
+Open: release 1.0. It needs one `make signoff` of the fixed target that runs every revision to the end from an empty build folder; that of ce84836 signed off revisions 1 and 2 but ran change B's steps out of order (record clean-signoff). The double-width rule on the clock trunk nets, which the timing ECO takes off before its route (row trunk_rule in signoff/pending, record eco-open-trunks). The views check had allowed the stand-alone SDC 0.01 ps against the project's constraints; three scan-mode endpoints of revision 1 read 14 to 36 fs apart in the clean run, and a second run of the same check on the same files read at most 14 fs, so the timer itself varies by tens of femtoseconds between runs. The check now allows 0.1 ps.
 
 Known weaknesses: two mutants survive sign-off's mutant check. An inverted test enable of one of the rotator's bank clock gates changes nothing at the ports in either mode, because the registers behind that gate are read only in a cycle whose valid bit was loaded with them, and that load opens the gate anyway. The project's test-mode clocking check (`make check-testmode`) catches it inside the design, since sign-off's bench may not reach there. A region readback register that reloads every cycle is sampled only when the control side completes a table read, and from the request until then no beat is accepted and neither table's SRAM is read, so it reloads the value that it already holds and no sequence at the ports can tell it apart. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. The timing ECO takes the double-width rule off the clock trunk nets before its route, because the router reads the double-width wires back at single width and lays them again in part (record eco-open-trunks); the database handed off therefore has the trunk at single width, and the open-net stage lays any net that the route leaves open again.
 
@@ -64,7 +64,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make respin-b-rtl`, `make respin-b-bench`, `make respin-b`, `make respin-b-synth`, `make respin-b-xor`, `make respin-b-gates`, `make respin-b-equiv`, `make respin-b-signoff`, `make respin-b-views` | the same for revision 2 with change B, on revision 2's database |
 | `make views`, `make respin-views` | the hand-off views of revisions 1 and 2 (GDS, LEF, Liberty and SPEF at three corners, synthesized and final netlists, SDC per mode and corner, spare-cell map), checked, and the check's failure on a damaged copy |
 
-CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps. `make signoff` runs outside CI. On the rebuilt base, detailed routing alone took 1 hour 22 minutes on 8 threads, most of it in five rounds of antenna repair.
+CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps. `make signoff` runs outside CI. On 8 threads, the clean-checkout `make signoff` of ce84836 took 4 hours 10 minutes, of which the flow took 1 hour 31 minutes (detailed routing 59 minutes), the timing ECO and repairs 47 minutes, and the two respins with their sign-offs 1 hour 48 minutes beside the 17-minute sign-off of revision 1.
 
 ## Layout of the repository
 
