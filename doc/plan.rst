@@ -531,7 +531,7 @@ Timing closure
 
 Sign-off scales the kit's nominal extraction by 1.12 in capacitance at slow and by 0.88 at fast. Every repair of the flow works on estimates scaled the same way, at placement, after the tree and at global route, with margins of 0.05 ns for setup and 0.1 ns for hold. A timing ECO on the routed database then repairs what remains against its own extraction, scaled alike: it buffers pins over their slew or capacitance limit and weak drivers on near-critical paths, repairs setup and hold, legalises only the new and resized cells, and routes only the nets that changed.
 
-The ECO's incremental route can leave nets open that it did not change, clock leaf nets in every run so far and once the core clock's port net. An open-net stage therefore extracts the ECO's database in a session of its own, lists every net whose driver reaches only part of its loads, or none, and lays those nets again from a global route. Those nets are laid after the ECO's repairs, so their timing is judged only by sign-off; where that leaves a pin short of hold, ``make eco-hold`` puts a delay cell before it and routes it, outside ``make signoff`` until a run has taken it through sign-off.
+The detailed router reads a routed wire back at the layer's default width, whatever rule drew it, so on a routed database it sees spacing markers on the double-width trunk wires and lays those nets again in part, which left clock leaf nets open (run record eco-open-trunks). Every incremental route on a routed database, in the ECO, its repairs and both respins, therefore holds the ruled wires as special wiring of their drawn shapes and puts them back afterwards. A trunk net in the way of the change loses its wire and is laid again at its rule. An open-net stage still extracts the ECO's database in a session of its own, lists every net whose driver reaches only part of its loads, or none, and lays those nets again. A repair stage after it extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed, and fails when misses remain after three rounds.
 
 RTL freeze
 ----------

@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
 source $::env(TREE_SDC)
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow eco_common.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -268,12 +269,13 @@ puts "respin: [llength $touched] nets to route again: [lmap net $touched { $net 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_respin_congestion.rpt
 
 # Detailed routing of the touched nets
-# Each round stops after the router's first repair pass. Read back from the base's database, the clock
-# nets on the double-width rule carry about 460 spacing markers, and later passes reroute some 90 clock nets
-# to clear them, which moved clock arrival by up to 0.17 ns and broke the antenna rule on two of them (first
-# respin run). A marker on a touched net takes the other nets that it names into another round, up to
-# three. On the second run that did not clear a short at a covered spare pin, which the spare choice now
-# avoids.
+# The clock trunk nets keep the double-width rule of revision 1. The router reads a routed wire back at the
+# layer's default width, so those wires carried about 460 spacing markers, and its later passes rerouted
+# some 90 clock nets to clear them (first respin run). Each round therefore holds the ruled wires as special
+# wiring of their drawn shapes, which the router keeps clear of and leaves alone, and puts them back
+# afterwards, and the router then runs its repair passes to the end. A marker on a touched net takes the
+# other nets that it names into another round, up to three. A ruled net so named loses its wire and is laid
+# again at its rule.
 proc marked_nets { report touched } {
   set names [lmap net $touched { $net getName }]
   set marked {}
@@ -289,10 +291,12 @@ proc marked_nets { report touched } {
   return [lsort -unique $marked]
 }
 
-# Base wires of every other net, kept aside while the router runs
+# Base wires of every other net, kept aside while the router runs, except the ruled ones, which come back
+# from their hold
 set kept {}
 foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] == "NULL" || [lsearch -exact $touched $net] >= 0 } {
+  if { [$net isSpecial] || [$net getWire] == "NULL" || [$net getNonDefaultRule] != "NULL"
+       || [lsearch -exact $touched $net] >= 0 } {
     continue
   }
   set copy [odb::dbWire_create $block]
@@ -301,17 +305,18 @@ foreach net [$block getNets] {
 }
 
 set drc_report $::env(REPORTS_DIR)/6_0_respin_drc.rpt
-set route_args [list -output_drc $drc_report -droute_end_iter 1 -verbose 1]
+set route_args [list -output_drc $drc_report -verbose 1]
 if { [info exists ::env(OR_SEED)] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 for { set round 1 } { 1 } { incr round } {
-  detailed_route {*}$route_args
+  set held_marked [route_holding_ruled_wires $route_args $drc_report]
   set markers [open $drc_report]
   set report [read $markers]
   close $markers
   set marked [marked_nets $report $touched]
   puts "respin: routing round $round, [regexp -all {violation type} $report] router markers, on touched nets: $marked"
+  puts "respin: ruled nets named by the markers: $held_marked"
   if { [llength $marked] == 0 } {
     break
   }
@@ -331,9 +336,8 @@ for { set round 1 } { 1 } { incr round } {
 }
 
 # Base wires back
-# The router writes every net back, and widened the tapered ends of the clock nets on the double-width rule
-# (second respin run). Every net that it was not asked to route gets its base wire back, unless that wire
-# comes within spacing of a routed one.
+# The router writes every net back that it does not hold, so every net that it was not asked to route gets
+# its base wire back, unless that wire comes within spacing of a routed one.
 set routed_shapes {}
 foreach net $touched {
   if { [$net getWire] != "NULL" } {
@@ -381,6 +385,18 @@ foreach { net copy } $kept {
   incr restored
 }
 puts "respin: base wires back on $restored nets, the router's kept on [llength $router_wires]: $router_wires"
+set ruled 0
+set ruled_routed {}
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] == "NULL" } {
+    continue
+  }
+  incr ruled
+  if { [lsearch -exact $touched $net] >= 0 } {
+    lappend ruled_routed [$net getName]
+  }
+}
+puts "respin: $ruled nets on the double-width rule, [llength $ruled_routed] of them laid again: $ruled_routed"
 if { ![design_is_routed] } {
   error "respin: nets left unrouted"
 }

@@ -7,6 +7,7 @@ source $::env(TREE_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set project [file dirname [file dirname [file normalize [info script]]]]
+source [file join $project flow eco_common.tcl]
 
 # Clock ports of clock pins, as the spare-cell check traces them
 source [file join $project scripts check_common.tcl]
@@ -612,12 +613,13 @@ puts "respin B: [llength $touched] nets to route again: [lmap net $touched { $ne
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_respin_b_congestion.rpt
 
 # Detailed routing of the touched nets
-# Change A stops each round after the router's first repair pass, because the clock nets of revision 1
-# carried the double-width rule and their markers drew later passes onto some 90 clock nets. Revision 2
-# carries no such rule, and with one pass a round left shorts at the pins of existing gates beside the
-# tapped nets, more of them in each of three rounds (first run of change B). The router therefore runs
-# its repair passes to the end here. A marker on a touched net still takes the other nets that it names
-# into another round, up to three.
+# The clock trunk nets of revision 2 keep the double-width rule, which the router would read back at the
+# layer's default width, so each round holds the ruled wires as special wiring of their drawn shapes and
+# puts them back afterwards, as in change A. With one repair pass a round, the route left shorts at the
+# pins of existing gates beside the tapped nets, more of them in each of three rounds (first run of change
+# B), so the router runs its repair passes to the end. A marker on a touched net takes the other nets that
+# it names into another round, up to three. A ruled net so named loses its wire and is laid again at its
+# rule.
 proc marked_nets { report touched } {
   set names [lmap net $touched { $net getName }]
   set marked {}
@@ -633,10 +635,12 @@ proc marked_nets { report touched } {
   return [lsort -unique $marked]
 }
 
-# Base wires of every other net, kept aside while the router runs
+# Base wires of every other net, kept aside while the router runs, except the ruled ones, which come back
+# from their hold
 set kept {}
 foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] == "NULL" || [lsearch -exact $touched $net] >= 0 } {
+  if { [$net isSpecial] || [$net getWire] == "NULL" || [$net getNonDefaultRule] != "NULL"
+       || [lsearch -exact $touched $net] >= 0 } {
     continue
   }
   set copy [odb::dbWire_create $block]
@@ -650,12 +654,13 @@ if { [info exists ::env(OR_SEED)] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 for { set round 1 } { 1 } { incr round } {
-  detailed_route {*}$route_args
+  set held_marked [route_holding_ruled_wires $route_args $drc_report]
   set markers [open $drc_report]
   set report [read $markers]
   close $markers
   set marked [marked_nets $report $touched]
   puts "respin B: routing round $round, [regexp -all {violation type} $report] router markers, on touched nets: $marked"
+  puts "respin B: ruled nets named by the markers: $held_marked"
   if { [llength $marked] == 0 } {
     break
   }
@@ -675,8 +680,8 @@ for { set round 1 } { 1 } { incr round } {
 }
 
 # Base wires back
-# The router writes every net back, so every net that it was not asked to route gets its base wire back,
-# unless that wire comes within spacing of a routed one.
+# The router writes every net back that it does not hold, so every net that it was not asked to route gets
+# its base wire back, unless that wire comes within spacing of a routed one.
 set routed_shapes {}
 foreach net $touched {
   if { [$net getWire] != "NULL" } {
@@ -724,6 +729,18 @@ foreach { net copy } $kept {
   incr restored
 }
 puts "respin B: base wires back on $restored nets, the router's kept on [llength $router_wires]: $router_wires"
+set ruled 0
+set ruled_routed {}
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] == "NULL" } {
+    continue
+  }
+  incr ruled
+  if { [lsearch -exact $touched $net] >= 0 } {
+    lappend ruled_routed [$net getName]
+  }
+}
+puts "respin B: $ruled nets on the double-width rule, [llength $ruled_routed] of them laid again: $ruled_routed"
 if { ![design_is_routed] } {
   error "respin B: nets left unrouted"
 }

@@ -53,20 +53,26 @@ if { $repairs == {} } {
   }
 
   # Nets whose pins changed lose their wires
-  set changed 0
+  set changed {}
   foreach net [$block getNets] {
     set name [$net getName]
     if { [$net isSpecial] || ([dict exists $nets_before $name] && [dict get $nets_before $name] == [net_pins $net]) } {
       continue
     }
-    $net setNonDefaultRule NULL
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
-    incr changed
+    lappend changed $name
   }
-  puts "ECO repair: [llength $repairs] cells, $changed nets to route again"
+  puts "ECO repair: [llength $repairs] cells, [llength $changed] nets to route again"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_2_repair_${round}_congestion.rpt
+  set cells_new {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $cells_before [$inst getName]] } {
+      lappend cells_new [$inst getName]
+    }
+  }
+  release_ruled_wires $cells_new $changed
   eco_detailed_route 6_2_repair_$round
   puts "ECO repair: round $round written"
 }

@@ -19,12 +19,12 @@ if { $names == {} } {
     if { $net == "NULL" } {
       error "eco_reroute: no net $name"
     }
-    $net setNonDefaultRule NULL
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_1_reroute_congestion.rpt
+  release_ruled_wires {} $names
 
   eco_detailed_route [expr { [info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_1_eco_reroute" }]
   puts "ECO: [llength $names] open nets laid again: $names"

@@ -162,20 +162,13 @@ foreach name [dict keys $reroute] {
 puts "ECO: [llength $cells_changed] cells new, resized or moved; [dict size $reroute] nets to route again, $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
-# The tree's trunk nets carry a double-width rule. Read back from the first route, the router finds spacing
-# markers on them and lays them again in part, which left 48 of the 94 with partial parasitics at sign-off
-# (third incremental ECO run). The rule comes off ahead of the route, and their wires stay as drawn.
-set ruled 0
-foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] != "NULL" } {
-    $net setNonDefaultRule NULL
-    incr ruled
-  }
-}
-puts "ECO: the double-width rule taken off $ruled trunk nets"
+# The tree's trunk nets keep their double-width rule. Those near the change are laid again, and the rest
+# are held as drawn for each route (eco_common.tcl).
+release_ruled_wires $cells_changed [dict keys $reroute]
 
 # Detailed routing, antenna repair and fill, as in the flow's own stages
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+set report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+set route_args [list -output_drc $report -verbose 1]
 if { [info exists ::env(OR_SEED)] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
@@ -198,7 +191,7 @@ proc unreadable_nets { } {
   return [lsort -unique $names]
 }
 set tries 0
-while { [catch { detailed_route {*}$route_args } message] } {
+while { [catch { route_ruled $route_args $report } message] } {
   incr tries
   set names [unreadable_nets]
   puts "ECO: detailed route stopped ($message), [llength $names] nets named by the router"
@@ -217,15 +210,10 @@ while { [catch { detailed_route {*}$route_args } message] } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route {*}$route_args
+  route_ruled $route_args $report
   break
 }
-set rounds 0
-while { [check_antennas] && $rounds < 5 } {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
+repair_antennas_ruled $route_args $report 5
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -236,3 +236,13 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - change B: 0 router violations, no open, DRC and LVS clean, SIGNOFF PASS (32 passed), record compared
      - 732,259
      - 2026-12-26-clean-signoff
+   * - ECO and both respins holding the trunk rule
+     - the flow of ce84836 with the trunk holding of the next commit, working copy, 3 and 4 threads
+     - timing ECO, repairs, both respins, whole sign-off of each with record, SIGNOFF PASS; 49 trunk nets on their rule
+     - +0.083 (sign-off, max RC)
+     - 0
+     - +0.097, sign-off
+     - none
+     - 0 router violations, no open, DRC and LVS clean, XORs through Cont empty
+     - 732,259
+     - 2026-12-26-eco-open-trunks

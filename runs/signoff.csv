@@ -10,11 +10,11 @@ coboconk_rrg,core_area_um2,5.1617e+06
 coboconk_rrg,die_area_um2,5.26265e+06
 coboconk_rrg,excepted_endpoints,100
 coboconk_rrg,exceptions,15
-coboconk_rrg,hold_slack_ns,0.096999
+coboconk_rrg,hold_slack_ns,0.096923
 coboconk_rrg,max_delays_ns,6
 coboconk_rrg,period_ns,8.5106
 coboconk_rrg,power_mw,34.4126
-coboconk_rrg,setup_slack_ns,0.091832
+coboconk_rrg,setup_slack_ns,0.083348
 coboconk_rrg,synth_cells,28600
 coboconk_rrg,timed_endpoints,24476
 coboconk_rrg,wire_length_um,3.56438e+06
@@ -29,11 +29,11 @@ coboconk_rrg_respin,core_area_um2,5.1617e+06
 coboconk_rrg_respin,die_area_um2,5.26265e+06
 coboconk_rrg_respin,excepted_endpoints,100
 coboconk_rrg_respin,exceptions,15
-coboconk_rrg_respin,hold_slack_ns,0.096999
+coboconk_rrg_respin,hold_slack_ns,0.096923
 coboconk_rrg_respin,max_delays_ns,6
 coboconk_rrg_respin,period_ns,8.5106
-coboconk_rrg_respin,power_mw,34.4126
-coboconk_rrg_respin,setup_slack_ns,0.091832
+coboconk_rrg_respin,power_mw,34.4127
+coboconk_rrg_respin,setup_slack_ns,0.083348
 coboconk_rrg_respin,synth_cells,28649
 coboconk_rrg_respin,timed_endpoints,24476
 coboconk_rrg_respin,wire_length_um,3.56459e+06
@@ -48,11 +48,11 @@ coboconk_rrg_respin_b,core_area_um2,5.1617e+06
 coboconk_rrg_respin_b,die_area_um2,5.26265e+06
 coboconk_rrg_respin_b,excepted_endpoints,100
 coboconk_rrg_respin_b,exceptions,15
-coboconk_rrg_respin_b,hold_slack_ns,0.096999
+coboconk_rrg_respin_b,hold_slack_ns,0.096924
 coboconk_rrg_respin_b,max_delays_ns,6
 coboconk_rrg_respin_b,period_ns,8.5106
-coboconk_rrg_respin_b,power_mw,34.4137
-coboconk_rrg_respin_b,setup_slack_ns,0.091832
+coboconk_rrg_respin_b,power_mw,34.4136
+coboconk_rrg_respin_b,setup_slack_ns,0.083348
 coboconk_rrg_respin_b,synth_cells,28821
 coboconk_rrg_respin_b,timed_endpoints,24479
-coboconk_rrg_respin_b,wire_length_um,3.56725e+06
+coboconk_rrg_respin_b,wire_length_um,3.56727e+06
