@@ -52,7 +52,7 @@ Commit 97d5d50 runs each branch's steps with ``-j 1`` and calls the final report
 Hand-off views
 --------------
 
-The views of revision 1 were built by that run at 97d5d50. Their check failed on three scan-mode endpoints, whose timing with the stand-alone SDC differed from the project's constraints by 14 fs at typical and 36 fs at fast, over the check's allowance of 0.01 ps:
+The make signoff of ce84836 built the views of revisions 1 and 2, and the check of each failed on two scan-mode endpoints at typical, 14 fs apart; those of change B stopped for want of its GDS. The run at 97d5d50 built all three again. The check of revision 1 then failed at typical as before and on one endpoint at fast, 36 fs apart, where the first run had read 1 fs, over the check's allowance of 0.01 ps:
 
 .. code-block:: text
 

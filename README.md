@@ -4,7 +4,7 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 ![routed layout of revision 1](runs/2026-12-26-closure.png)
 
-Revision 1 (the base) and revision 2 (the metal-only respin with change A) are **signed off** at the specification's targets: one `make signoff` from a clean checkout of commit ce84836 with an empty build folder rebuilt them from the RTL and gave SIGNOFF PASS for each, 31 and 32 checks passed, with `record` compared against runs/signoff.csv and every project check passing (record clean-signoff in runs/). Revision 2 with change B awaits the trigger group's approval. In that same run its steps started before their inputs existed, a fault of the make target and not of the design, and its sign-off found no GDS. Commit 97d5d50 fixed the target, and change B's steps then ran again on the same build folder: its XOR through Cont against revision 1 is empty, it takes nine spare cells, and its sign-off gave SIGNOFF PASS (32 checks passed, `record` compared). `signoff run --release` gave SIGNOFF PASS on each of the three configurations. **Release 1.0 is not made**, since no single `make signoff` of the fixed target has yet run every revision to the end from an empty build folder (about 4 hours 10 minutes on 8 threads). Since then the timing ECO and both respins keep the double-width rule on the clock trunk nets (record eco-open-trunks). With it, the three revisions gave SIGNOFF PASS in a working copy, at setup +0.083 ns and hold +0.097 ns, and runs/signoff.csv now holds those figures, but no clean-checkout run has used it yet. The table below gives the figures of the clean run, whose trunk is at single width.
+Revision 1 (the base) and revision 2 (the metal-only respin with change A) **pass sign-off at the specification's targets**: one `make signoff` from a clean checkout of commit ce84836 with an empty build folder rebuilt them from the RTL and gave SIGNOFF PASS for each, 31 and 32 checks passed, with `record` compared against runs/signoff.csv, and every project check of the design passed (record clean-signoff in runs/). Only the check of their hand-off views failed in that run, on two endpoints whose timing with the stand-alone SDC differed by 14 fs against the check's allowance of 0.01 ps; the check now allows 0.1 ps and passed on the same views. Revision 2 with change B awaits the trigger group's approval. In that same run its steps started before their inputs existed, a fault of the make target and not of the design, and its sign-off found no GDS. Commit 97d5d50 fixed the target, and change B's steps then ran again on the same build folder: its XOR through Cont against revision 1 is empty, it takes nine spare cells, and its sign-off gave SIGNOFF PASS (32 checks passed, `record` compared). `signoff run --release` gave SIGNOFF PASS on each of the three configurations. **Release 1.0 is not made**, since no single `make signoff` of the fixed target has yet run every revision to the end from an empty build folder (about 4 hours 10 minutes on 8 threads). Since then the timing ECO and both respins keep the double-width rule on the clock trunk nets (record eco-open-trunks). With it, the three revisions gave SIGNOFF PASS in a working copy, at setup +0.083 ns and hold +0.097 ns, and runs/signoff.csv now holds those figures, but no clean-checkout run has used it yet. The table below gives the figures of the clean run, whose trunk is at single width.
 
 ## Targets and results
 
@@ -42,11 +42,11 @@ RTL freeze: the RTL was frozen at commit dbc5b88. From there on an RTL change ne
 
 Closed: the interface specification, the plan and its review table (R1 to R24, R20 to R24 for change B), the RTL of every unit at full size, the self-checking testbench with its reference model (12 runs), coverage and mutants, equivalence of the final netlist with the synthesis netlist and the RTL, the gate-level bench on both netlists, the functional and scan constraints, the floorplan with middle rows, pins, power grid, scan replacement and stitching, routing with no router violation, antennas, LVS, DRC, static IR drop, clock-domain crossings, and the project's checks of the targets that sign-off does not measure.
 
-Closed since the last release of figures: the spare share, now sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.461 ns at slow against the 0.595 ns of the earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; and change B's specification, review (R20 to R24), patches and script; the clean-checkout sign-off of revisions 1 and 2; change B's sign-off on that run's build folder; the hand-off views of all three revisions built and checked there, with the check failing on damaged copies; and `signoff run --release` with SIGNOFF PASS on each configuration.
+Closed since the last release of figures: the spare share, now sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.461 ns at slow against the 0.595 ns of the earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; change B's specification, review (R20 to R24), patches and script; the clean-checkout sign-off of revisions 1 and 2; change B's sign-off on that run's build folder; the hand-off views of all three revisions built and checked there, with the check failing on damaged copies; and `signoff run --release` with SIGNOFF PASS on each configuration.
 
-Open: release 1.0. It needs one `make signoff` of the fixed target that runs every revision to the end from an empty build folder; that of ce84836 signed off revisions 1 and 2 but ran change B's steps out of order (record clean-signoff). The double-width rule on the clock trunk nets is kept by the flow now, with every revision signed off in a working copy at 3 and 4 threads, but not yet in a clean-checkout run, which runs the ECO at 8 threads; whether the thread count moves the recorded figures is not known (record eco-open-trunks). The views check had allowed the stand-alone SDC 0.01 ps against the project's constraints; three scan-mode endpoints of revision 1 read 14 to 36 fs apart in the clean run, and a second run of the same check on the same files read at most 14 fs, so the timer itself varies by tens of femtoseconds between runs. The check now allows 0.1 ps.
+Open: release 1.0. It needs one `make signoff` of the fixed target that runs every revision to the end from an empty build folder; that of ce84836 signed off revisions 1 and 2 but ran change B's steps out of order (record clean-signoff). The double-width rule on the clock trunk nets is kept by the flow now, with every revision signed off in a working copy at 3 and 4 threads, but not yet in a clean-checkout run, which runs the ECO at 8 threads; whether the thread count moves the recorded figures is not known (record eco-open-trunks). The views check had allowed the stand-alone SDC 0.01 ps against the project's constraints; scan-mode endpoints of revisions 1 and 2 read 14 fs apart at typical in every run, and one at fast read 1 fs in one run and 36 fs in another on the same database, so the timer itself varies by tens of femtoseconds between runs. The check now allows 0.1 ps.
 
-Known weaknesses: two mutants survive sign-off's mutant check. An inverted test enable of one of the rotator's bank clock gates changes nothing at the ports in either mode, because the registers behind that gate are read only in a cycle whose valid bit was loaded with them, and that load opens the gate anyway. The project's test-mode clocking check (`make check-testmode`) catches it inside the design, since sign-off's bench may not reach there. A region readback register that reloads every cycle is sampled only when the control side completes a table read, and from the request until then no beat is accepted and neither table's SRAM is read, so it reloads the value that it already holds and no sequence at the ports can tell it apart. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. Two fallback paths of the trunk holding have not been exercised, since no run needed them: the release of a held trunk net that the router's violation report names, and of one that antenna repair gives a diode.
+Known weaknesses: two mutants survive sign-off's mutant check. An inverted test enable of one of the rotator's bank clock gates changes nothing at the ports in either mode, because the registers behind that gate are read only in a cycle whose valid bit was loaded with them, and that load opens the gate anyway. The project's test-mode clocking check (`make check-testmode`) catches it inside the design, since sign-off's bench may not reach there. A region readback register that reloads every cycle is sampled only when the control side completes a table read, and from the request until then no beat is accepted and neither table's SRAM is read, so it reloads the value that it already holds and no sequence at the ports can tell it apart. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. Sign-off's DRC notes that density was not checked, and the kit's extra rules are left out, as a release of over 10,000 cells leaves them out. Two fallback paths of the trunk holding have not been exercised, since no run needed them: the release of a held trunk net that the router's violation report names, and of one that antenna repair gives a diode.
 
 ## Building and testing
 
