@@ -4,7 +4,7 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 ![routed layout of revision 1](runs/2026-12-26-closure.png)
 
-Revision 1 (the base) and revision 2 (the metal-only respin with change A) **pass sign-off at the specification's targets**: one `make signoff` from a clean checkout of commit ce84836 with an empty build folder rebuilt them from the RTL and gave SIGNOFF PASS for each, 31 and 32 checks passed, with `record` compared against runs/signoff.csv, and every project check of the design passed (record clean-signoff in runs/). Only the check of their hand-off views failed in that run, on two endpoints whose timing with the stand-alone SDC differed by 14 fs against the check's allowance of 0.01 ps; the check now allows 0.1 ps and passed on the same views. Revision 2 with change B awaits the trigger group's approval. In that same run its steps started before their inputs existed, a fault of the make target and not of the design, and its sign-off found no GDS. Commit 97d5d50 fixed the target, and change B's steps then ran again on the same build folder: its XOR through Cont against revision 1 is empty, it takes nine spare cells, and its sign-off gave SIGNOFF PASS (32 checks passed, `record` compared). `signoff run --release` gave SIGNOFF PASS on each of the three configurations. **Release 1.0 is not made**, since no single `make signoff` of the fixed target has yet run every revision to the end from an empty build folder (about 4 hours 10 minutes on 8 threads). Since then the timing ECO and both respins keep the double-width rule on the clock trunk nets (record eco-open-trunks). With it, the three revisions gave SIGNOFF PASS in a working copy, at setup +0.083 ns and hold +0.097 ns, and runs/signoff.csv now holds those figures, but no clean-checkout run has used it yet. The table below gives the figures of the clean run, whose trunk is at single width.
+Revision 1 (the base) and revision 2 (the metal-only respin with change A) **pass sign-off at the specification's targets**: one `make signoff` from a clean checkout of commit ce84836 with an empty build folder rebuilt them from the RTL and gave SIGNOFF PASS for each, 31 and 32 checks passed, with `record` compared against runs/signoff.csv, and every project check of the design passed (record clean-signoff in runs/). Only the check of their hand-off views failed in that run, on two endpoints whose timing with the stand-alone SDC differed by 14 fs against the check's allowance of 0.01 ps; the check now allows 0.1 ps and passed on the same views. Revision 2 with change B awaits the trigger group's approval. In that same run its steps started before their inputs existed, a fault of the make target and not of the design, and its sign-off found no GDS. Commit 97d5d50 fixed the target, and change B's steps then ran again on the same build folder: its XOR through Cont against revision 1 is empty, it takes nine spare cells, and its sign-off gave SIGNOFF PASS (32 checks passed, `record` compared). `signoff run --release` gave SIGNOFF PASS on each of the three configurations. **Release 1.0 is not made**, since no single `make signoff` of the fixed target has yet run every revision to the end from an empty build folder (about 4 hours 10 minutes on 8 threads). Since commit 1b4bc1c the timing ECO and both respins keep the double-width rule on the clock trunk nets (record eco-open-trunks). With it, the three revisions gave SIGNOFF PASS in a working copy, at setup +0.083 ns and hold +0.097 ns, and runs/signoff.csv now holds those figures, but no clean-checkout run has used it yet. The table below gives the figures of the clean run, whose trunk is at single width.
 
 ## Targets and results
 
