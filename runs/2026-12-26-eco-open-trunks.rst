@@ -93,4 +93,4 @@ The ECO of revision 1 (the rebuilt base's ``rev1``, 49 ruled nets, 47 of them wi
 
 The worst setup path, ``u_request_compactor.head[0]`` to ``fifo_wr_data[43]``, lost 9 ps because its launch clock arrives 5 ps later and its capture clock 6 ps earlier through the relaid ``clknet_0_clk_core`` and ``clknet_1_0__leaf_clk_core``. A trial that held those two nets as well lost 4 ps more elsewhere, so the loss is route variation on the clock tree rather than the width. The spare and clock-tree checks pass on the new database with the figures above.
 
-These runs used 3 or 4 threads, where ``make signoff`` runs the ECO at 8. A clean-checkout ``make signoff`` of this flow has not run yet, and its comparison with the recorded figures will show whether the thread count moves them.
+These runs used 3 or 4 threads, where ``make signoff`` runs the ECO at 8. A clean-checkout ``make signoff`` of this flow has not run yet, and its comparison with the recorded figures will show whether the thread count moves them. The release run, the clean-checkout ``make signoff`` of 3249a77, answered it: its ECO at 8 threads wrote the same database byte for byte as ``trunk2``, and ``record`` compared without a difference (record release-1.0).

@@ -246,3 +246,13 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations, no open, DRC and LVS clean, XORs through Cont empty
      - 732,259
      - 2026-12-26-eco-open-trunks
+   * - make signoff, clean checkout, release 1.0
+     - 3249a77, empty build folder, 8 threads
+     - every revision from the RTL: flow, timing ECO with the trunk held, repairs, SIGNOFF PASS for revision 1, revision 2 and revision 2 with change B with record compared, every project check passed, views of all three built and checked; exit status 0 in 2 hours 48 minutes; signoff run --release SIGNOFF PASS on each configuration
+     - +0.083 (sign-off, max RC)
+     - 0
+     - +0.097, sign-off
+     - none
+     - 0 router violations, no open, DRC and LVS clean, XORs through Cont empty
+     - 732,259
+     - 2026-12-26-release-1.0

@@ -2,13 +2,13 @@
 
 Coboconk-RRG is the region request generator of a collider timing-layer trigger ASIC. It takes trigger objects on a 64-bit valid/ready stream, looks up the detector modules that each object's position bin covers, computes a time window for every module in eight window lanes, and merges the windows into eight two-port window banks. An end-of-event marker starts a sweep of the banks in readout-chain order, and the requests go through a dual-clock FIFO to the readout-request link. The block is one flat level, `coboconk_rrg`, in IHP SG13G2 at 117.5 MHz, with 14 SRAMs and about 43,000 placed cells.
 
-![routed layout of revision 1](runs/2026-12-26-closure.png)
+![routed layout of revision 1 in the release run](runs/2026-12-26-release-1.0.png)
 
-Revision 1 (the base) and revision 2 (the metal-only respin with change A) **pass sign-off at the specification's targets**: one `make signoff` from a clean checkout of commit ce84836 with an empty build folder rebuilt them from the RTL and gave SIGNOFF PASS for each, 31 and 32 checks passed, with `record` compared against runs/signoff.csv, and every project check of the design passed (record clean-signoff in runs/). Only the check of their hand-off views failed in that run, on two endpoints whose timing with the stand-alone SDC differed by 14 fs against the check's allowance of 0.01 ps; the check now allows 0.1 ps and passed on the same views. Revision 2 with change B awaits the trigger group's approval. In that same run its steps started before their inputs existed, a fault of the make target and not of the design, and its sign-off found no GDS. Commit 97d5d50 fixed the target, and change B's steps then ran again on the same build folder: its XOR through Cont against revision 1 is empty, it takes nine spare cells, and its sign-off gave SIGNOFF PASS (32 checks passed, `record` compared). `signoff run --release` gave SIGNOFF PASS on each of the three configurations. **Release 1.0 is not made**, since no single `make signoff` of the fixed target has yet run every revision to the end from an empty build folder (about 4 hours 10 minutes on 8 threads). Since commit 1b4bc1c the timing ECO and both respins keep the double-width rule on the clock trunk nets (record eco-open-trunks). With it, the three revisions gave SIGNOFF PASS in a working copy, at setup +0.083 ns and hold +0.097 ns, and runs/signoff.csv now holds those figures, but no clean-checkout run has used it yet. The table below gives the figures of the clean run, whose trunk is at single width.
+**Release 1.0** is commit 3249a77. One `make signoff` from a clean checkout of that commit with an empty build folder rebuilt every revision from the RTL and exited with status 0 in 2 hours 48 minutes on 8 threads (record release-1.0 in runs/): revision 1 (the base), revision 2 (the metal-only respin with change A) and revision 2 with change B each gave SIGNOFF PASS under its own configuration (31, 32 and 32 checks passed) with `record` compared against runs/signoff.csv, every project check passed, the layer XORs through Cont of both respins against revision 1 are empty, and the hand-off views of all three were built and checked. `signoff run --release` then gave SIGNOFF PASS on each of the three configurations, with nothing left unrun. Change B awaits the trigger group's approval; its revision is signed off and handed off beside revision 2 without it. Later commits change documents only.
 
 ## Targets and results
 
-Figures come from the clean-checkout `make signoff` of commit ce84836 for revisions 1 and 2, and for revision 2 with change B from its steps run again at 97d5d50 on that run's build folder (record clean-signoff), unless the source says otherwise. They equal those of the project's build folder, whose timing ECO wrote the same database byte for byte. Clock-tree figures use sign-off's extracted parasitics. Both respins keep every cell and every layer through Cont of revision 1, so only their timing, power and spare use can differ.
+Figures come from the release run, the clean-checkout `make signoff` of commit 3249a77 (record release-1.0), unless the source says otherwise. Its timing ECO at 8 threads wrote the same database byte for byte as the 3-thread working-copy run that recorded runs/signoff.csv. Clock-tree figures use sign-off's extracted parasitics. Both respins keep every cell and every layer through Cont of revision 1, so only their timing, power and spare use can differ.
 
 | target | required | revision 1 | revision 2 | revision 2 with change B | source |
 |---|---|---|---|---|---|
@@ -16,13 +16,13 @@ Figures come from the clean-checkout `make signoff` of commit ce84836 for revisi
 | object to last window write | at most 19 cycles | 19 | 19 | 19 | bench, latency monitor |
 | marker to first request in the FIFO | at most 7 cycles | 6 | 6 | 6 | bench, latency monitor |
 | event at 400 kHz | at most 293 cycles | 280 | 280 | 280 | bench, latency monitor |
-| setup at slow, 5% OCV, extracted | met | +0.092 ns | +0.092 ns | +0.092 ns | sign-off |
+| setup at slow, 5% OCV, extracted | met | +0.083 ns | +0.083 ns | +0.083 ns | sign-off |
 | hold at slow and fast, extracted | met | +0.097 ns | +0.097 ns | +0.097 ns | sign-off |
-| clock skew per domain | at most 0.6 ns | clk_core 0.461 ns, clk_ctrl 0.245, clk_link 0.237 at slow; 0.273, 0.140, 0.126 at fast | same tree | same tree | check-clocktree with sign-off's SPEF |
-| core insertion delay | at most 3.0 ns | 2.251 ns at slow, 1.075 ns at fast | same tree | same tree | check-clocktree with sign-off's SPEF |
-| clock-pin slew | at most 150 ps at typical | pass | pass | pass | sign-off clocks |
+| clock skew per domain | at most 0.6 ns | clk_core 0.459 ns, clk_ctrl 0.245, clk_link 0.239 at slow; 0.278, 0.140, 0.128 at fast | same tree | same tree | check-clocktree with sign-off's SPEF |
+| core insertion delay | at most 3.0 ns | 2.253 ns at slow, 1.075 ns at fast | same tree | same tree | check-clocktree with sign-off's SPEF |
+| clock-pin slew | at most 150 ps at typical | 68 ps | 68 ps | 68 ps | sign-off clocks |
 | slew, capacitance, fanout | within the kit's limits | pass | pass | pass | sign-off electrical |
-| static IR drop | at most 3% per rail | pass | pass | pass | sign-off ir |
+| static IR drop | at most 3% per rail | 0.16% (1.87 mV) | 0.16% | 0.16% | sign-off ir |
 | starting utilization | 52% | 51.8% at the floorplan | same | same | check-floorplan |
 | outline | about 1.5:1, rectangular | 1.491:1, 2801.28 x 1878.66 um die (5.263 mm2) | same | same | check-floorplan, sign-off goals |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation, no open | no router violation, no open | no router violation, no open | sign-off routing |
@@ -42,9 +42,9 @@ RTL freeze: the RTL was frozen at commit dbc5b88. From there on an RTL change ne
 
 Closed: the interface specification, the plan and its review table (R1 to R24, R20 to R24 for change B), the RTL of every unit at full size, the self-checking testbench with its reference model (12 runs), coverage and mutants, equivalence of the final netlist with the synthesis netlist and the RTL, the gate-level bench on both netlists, the functional and scan constraints, the floorplan with middle rows, pins, power grid, scan replacement and stitching, routing with no router violation, antennas, LVS, DRC, static IR drop, clock-domain crossings, and the project's checks of the targets that sign-off does not measure.
 
-Closed since the last release of figures: the spare share, now sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.461 ns at slow against the 0.595 ns of the earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; change B's specification, review (R20 to R24), patches and script; the clean-checkout sign-off of revisions 1 and 2; change B's sign-off on that run's build folder; the hand-off views of all three revisions built and checked there, with the check failing on damaged copies; and `signoff run --release` with SIGNOFF PASS on each configuration.
+Closed for release 1.0: the spare share, sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.459 ns at slow against the 0.595 ns of an earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; the double-width rule on the clock trunk nets, held through the timing ECO, its repairs and both respins (record eco-open-trunks); `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; change B's specification, review (R20 to R24), patches and script; and the release run itself: one clean-checkout `make signoff` of 3249a77 that signed off all three revisions with every project check passing and built and checked their views, and `signoff run --release` with SIGNOFF PASS on each configuration (record release-1.0).
 
-Open: release 1.0. It needs one `make signoff` of the fixed target that runs every revision to the end from an empty build folder; that of ce84836 signed off revisions 1 and 2 but ran change B's steps out of order (record clean-signoff). The double-width rule on the clock trunk nets is kept by the flow now, with every revision signed off in a working copy at 3 and 4 threads, but not yet in a clean-checkout run, which runs the ECO at 8 threads; whether the thread count moves the recorded figures is not known (record eco-open-trunks). The views check had allowed the stand-alone SDC 0.01 ps against the project's constraints; scan-mode endpoints of revisions 1 and 2 read 14 fs apart at typical in every run, and one at fast read 1 fs in one run and 36 fs in another on the same database, so the timer itself varies by tens of femtoseconds between runs. The check now allows 0.1 ps.
+Open: no target of the specification. Change B is ready and signed off, and waits only for the trigger group's approval. The views check allows the stand-alone SDC 0.1 ps against the project's constraints: in earlier runs the timer read the same scan-mode endpoint of the same database 1 fs apart in one run and 36 fs in another, and the cause was not traced; in the release run the largest difference was 8 fs (record clean-signoff, record release-1.0).
 
 Known weaknesses: two mutants survive sign-off's mutant check. An inverted test enable of one of the rotator's bank clock gates changes nothing at the ports in either mode, because the registers behind that gate are read only in a cycle whose valid bit was loaded with them, and that load opens the gate anyway. The project's test-mode clocking check (`make check-testmode`) catches it inside the design, since sign-off's bench may not reach there. A region readback register that reloads every cycle is sampled only when the control side completes a table read, and from the request until then no beat is accepted and neither table's SRAM is read, so it reloads the value that it already holds and no sequence at the ports can tell it apart. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. Sign-off's DRC notes that density was not checked, and the kit's extra rules are left out, as a release of over 10,000 cells leaves them out. Two fallback paths of the trunk holding have not been exercised, since no run needed them: the release of a held trunk net that the router's violation report names, and of one that antenna repair gives a diode.
 
@@ -64,7 +64,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make respin-b-rtl`, `make respin-b-bench`, `make respin-b`, `make respin-b-synth`, `make respin-b-xor`, `make respin-b-gates`, `make respin-b-equiv`, `make respin-b-signoff`, `make respin-b-views` | the same for revision 2 with change B, on revision 2's database |
 | `make views`, `make respin-views` | the hand-off views of revisions 1 and 2 (GDS, LEF, Liberty and SPEF at three corners, synthesized and final netlists, SDC per mode and corner, spare-cell map), checked, and the check's failure on a damaged copy |
 
-CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps. `make signoff` runs outside CI. On 8 threads, the clean-checkout `make signoff` of ce84836 took 4 hours 10 minutes, of which the flow took 1 hour 31 minutes (detailed routing 59 minutes), the timing ECO and repairs 47 minutes, and the two respins with their sign-offs 1 hour 48 minutes beside the 17-minute sign-off of revision 1.
+CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps. `make signoff` runs outside CI. On 8 threads, the release run (the clean-checkout `make signoff` of 3249a77) took 2 hours 48 minutes: the flow 47 minutes (detailed routing 31 minutes), the timing ECO and repairs 24 minutes, the sign-off of revision 1 14 minutes beside the respin of revision 2 and its sign-off (36 minutes), then revision 2 with change B (36 minutes) and the views of all three (25 minutes). The clean run of ce84836 on a more loaded machine took 4 hours 10 minutes for the same steps.
 
 ## Layout of the repository
 
