@@ -4,7 +4,7 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 ![routed layout of revision 1 in the release run](runs/2026-12-26-release-1.0.png)
 
-**Release 1.0** is commit 3249a77. One `make signoff` from a clean checkout of that commit with an empty build folder rebuilt every revision from the RTL and exited with status 0 in 2 hours 48 minutes on 8 threads (record release-1.0 in runs/): revision 1 (the base), revision 2 (the metal-only respin with change A) and revision 2 with change B each gave SIGNOFF PASS under its own configuration (31, 32 and 32 checks passed) with `record` compared against runs/signoff.csv, every project check passed, the layer XORs through Cont of both respins against revision 1 are empty, and the hand-off views of all three were built and checked. `signoff run --release` then gave SIGNOFF PASS on each of the three configurations, with nothing left unrun. Change B awaits the trigger group's approval; its revision is signed off and handed off beside revision 2 without it. Later commits change documents only.
+**Release 1.0** is commit 3249a77 (tag `release-1.0`). One `make signoff` from a clean checkout of that commit with an empty build folder rebuilt every revision from the RTL and exited with status 0 in 2 hours 48 minutes on 8 threads (record release-1.0 in runs/): revision 1 (the base), revision 2 (the metal-only respin with change A) and revision 2 with change B each gave SIGNOFF PASS under its own configuration (31, 32 and 32 checks passed) with `record` compared against runs/signoff.csv, every project check passed, the layer XORs through Cont of both respins against revision 1 are empty, and the hand-off views of all three were built and checked. `signoff run --release` then gave SIGNOFF PASS on each of the three configurations, with nothing left unrun. Change B awaits the trigger group's approval; its revision is signed off and handed off beside revision 2 without it. Later commits change documents only.
 
 ## Targets and results
 
@@ -64,7 +64,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make respin-b-rtl`, `make respin-b-bench`, `make respin-b`, `make respin-b-synth`, `make respin-b-xor`, `make respin-b-gates`, `make respin-b-equiv`, `make respin-b-signoff`, `make respin-b-views` | the same for revision 2 with change B, on revision 2's database |
 | `make views`, `make respin-views` | the hand-off views of revisions 1 and 2 (GDS, LEF, Liberty and SPEF at three corners, synthesized and final netlists, SDC per mode and corner, spare-cell map), checked, and the check's failure on a damaged copy |
 
-CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps. `make signoff` runs outside CI. On 8 threads, the release run (the clean-checkout `make signoff` of 3249a77) took 2 hours 48 minutes: the flow 47 minutes (detailed routing 31 minutes), the timing ECO and repairs 24 minutes, the sign-off of revision 1 14 minutes beside the respin of revision 2 and its sign-off (36 minutes), then revision 2 with change B (36 minutes) and the views of all three (25 minutes). The clean run of ce84836 on a more loaded machine took 4 hours 10 minutes for the same steps.
+CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit b015223 it passed its four steps in 5 minutes 47 seconds with an empty HOME. `make signoff` runs outside CI. On 8 threads, the release run (the clean-checkout `make signoff` of 3249a77) took 2 hours 48 minutes: the flow 47 minutes (detailed routing 31 minutes), the timing ECO and repairs 24 minutes, the sign-off of revision 1 14 minutes beside the respin of revision 2 and its sign-off (36 minutes), then revision 2 with change B (36 minutes) and the views of all three (25 minutes). The clean run of ce84836 on a more loaded machine took 4 hours 10 minutes for the same steps.
 
 ## Layout of the repository
 
