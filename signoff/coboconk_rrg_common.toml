@@ -122,7 +122,3 @@ reason = "The flow replaces the flops with scan flops and stitches the chains, s
 [[rebuilt]]
 committed = "signoff/coboconk_rrg.power.toml"
 built = "build/power/coboconk_rrg.power.toml"
-
-# The kit's extra rules are left out, as a release run of a design over 10,000 cells leaves them out
-[decks]
-extra_rules = false
