@@ -4,9 +4,10 @@ FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 NUM_CORES ?= 8
+ORFS_CONFIG ?= flow/config.mk
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(ORFS_CONFIG) \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/coboconk_rrg/$(FLOW_VARIANT)
@@ -54,18 +55,29 @@ power-sources: floorplan
 	ODB=$(RESULTS)/2_floorplan.odb OUT=build/power/coboconk_rrg.power.toml \
 	  openroad -exit -no_init scripts/power_sources.tcl
 
-# Every revision from the sources: the flow to GDS and the timing ECO of revision 1, then two branches side
-# by side, the whole sign-off of revision 1 in both modes with the project's checks on the ECO's database
-# (with sign-off's extracted parasitics; the floorplan check reads the placed database, whose utilization it
-# judges), and the respins of revision 2 and of revision 2 with change B with their checks and sign-off. The
-# hand-off views of all three close the run. Every check runs, and any failure fails the target.
+# Every revision from the sources, in two branches side by side. One builds revision 1 to GDS with its timing
+# ECO, then runs the whole sign-off of revision 1 in both modes with the project's checks on the ECO's
+# database (with sign-off's extracted parasitics; the floorplan check reads the placed database, whose
+# utilization it judges) beside the respins of revision 2 and of revision 2 with change B with their checks
+# and sign-off. The other builds revision 3 with its own settings and signs it off with its checks. The
+# hand-off views of all four close the run. Every check runs, and any failure fails the target.
+# NUM_CORES is the first branch's flow, REV3_CORES the second's and RESPIN_CORES each respin's.
 SIGNOFF_RESULTS = build/flow/results/ihp-sg13g2/coboconk_rrg/$(ECO_VARIANT)
 SIGNOFF_ODB = $(ECO_RESULTS)/6_final.odb
 RESPIN_CORES ?= 4
-signoff: eco power-sources
+signoff: power-sources
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-revision-1 signoff-revision-2 || status=1; \
-	$(MAKE) --no-print-directory -k views respin-views respin-b-views || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-released signoff-revision-3 || status=1; \
+	$(MAKE) --no-print-directory -k views respin-views respin-b-views rev3-views || status=1; \
+	exit $$status
+
+signoff-released: eco
+	$(MAKE) --no-print-directory -k -j 2 signoff-revision-1 signoff-revision-2
+
+signoff-revision-3:
+	@status=0; \
+	$(MAKE) --no-print-directory rev3-eco || exit 1; \
+	$(MAKE) --no-print-directory rev3-signoff || status=1; \
 	exit $$status
 
 signoff-revision-1:
@@ -92,7 +104,7 @@ signoff-revision-2:
 	$(MAKE) --no-print-directory -j 1 NUM_CORES=$(RESPIN_CORES) respin-b-signoff || status=1; \
 	exit $$status
 
-.PHONY: signoff-revision-1 signoff-revision-2
+.PHONY: signoff-released signoff-revision-1 signoff-revision-2 signoff-revision-3
 
 # The figures of a whole sign-off of the ECO's database written to runs/signoff.csv, which make signoff
 # then compares against. Run after a change that moves them, and commit the file.
@@ -195,6 +207,9 @@ tree-report:
 	  RUN_LOG_NAME_STEM=$(basename $(notdir $(TREE_REPORT_ODB)))_report REPORT_ODB=$(TREE_REPORT_ODB)
 
 .PHONY: globalroute tree-report
+
+# Revision 3, a full-mask revision
+include flow/revision3.mk
 
 # Metal-only respin
 include eco/respin.mk

@@ -141,6 +141,12 @@ set ::clock_tree_built 1
 source $::env(TREE_SDC)
 estimate_parasitics -placement
 
+# Revision 3 sizes the tree's buffers below the trunk for power; revision 1 keeps the builder's
+if { [info exists ::env(CLOCK_SIZES)] && $::env(CLOCK_SIZES) != "" } {
+  source [file join [file dirname [info script]] clock_sizing.tcl]
+  estimate_parasitics -placement
+}
+
 # CLOCK_BALANCE = 0 leaves the tree as the builder made it, for comparison
 if { ![info exists ::env(CLOCK_BALANCE)] || $::env(CLOCK_BALANCE) } {
   source [file join [file dirname [info script]] cts_balance.tcl]

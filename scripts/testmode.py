@@ -12,8 +12,9 @@ from pathlib import Path
 PROJECT = Path(__file__).resolve().parent.parent
 
 # Two for each of the eight lanes and banks, one for each rotator bank, four slots and the output in the
-# compactor
-CLOCK_GATES = 45
+# compactor. Revision 3 has more, and gives its count and its design description.
+CLOCK_GATES = int(os.environ.get("CLOCK_GATES", "45"))
+DESIGN = Path(os.environ.get("CHECK_DESIGN", "design.json"))
 OUTPUT_REGISTERS = 1
 WINDOW_EDGES = 16
 THREADS = os.environ.get("THREADS", "4")
@@ -64,7 +65,7 @@ def main():
     ]
 
     # RTL, bench and probes
-    design = json.loads((PROJECT / "design.json").read_text())
+    design = json.loads((PROJECT / DESIGN).read_text())
     rtl_dir = os.environ.get("RTL_DIR")
     sources = []
     for name in design["files"]:

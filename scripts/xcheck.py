@@ -42,7 +42,7 @@ def main():
         sources = [Path(netlist)]
         label = "netlist"
     else:
-        design = json.loads((PROJECT / "design.json").read_text())
+        design = json.loads((PROJECT / os.environ.get("CHECK_DESIGN", "design.json")).read_text())
         rtl_dir = os.environ.get("RTL_DIR")
         sources = []
         for name in design["files"]:
