@@ -1,7 +1,7 @@
 # Hand-off views of one revision of the block from its final routed database
 
-# The folder's name is the revision's: revision_1 (the base), revision_2 (the respin with change A) or
-# revision_2_with_change_B
+# The folder's name is the revision's: revision_1 (the base), revision_2 (the respin with change A),
+# revision_2_with_change_B or revision_3 (the full-mask revision)
 VIEWS_DIR ?= build/views/revision_1
 VIEWS_REVISION ?= $(subst _, ,$(notdir $(abspath $(VIEWS_DIR))))
 VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
@@ -19,6 +19,8 @@ VIEWS_OPENROAD ?= openroad -exit -no_init -threads 4
 VIEWS_REVISION_1_ODB ?= $(ECO_RESULTS)/6_final.odb
 VIEWS_REVISION_2_ODB ?= $(RESPIN_RESULTS)/6_final.odb
 VIEWS_CHANGE_B_ODB ?= $(wildcard $(RESPIN_B_RESULTS)/6_final.odb)
+# Revision 3's own spares, for its views alone
+VIEWS_REVISION_3_ODB ?=
 
 # Revision 2's folder for make respin-views
 
@@ -97,7 +99,8 @@ $(VIEWS_SDC): views-sdc-%: $(VIEWS_TIMING)
 # open) is shown but does not hold back a map, which views_check.tcl compares with the database.
 views-spares: views-prepare
 	@set -e; for entry in revision_1=$(VIEWS_REVISION_1_ODB) revision_2=$(VIEWS_REVISION_2_ODB) \
-	  $(if $(VIEWS_CHANGE_B_ODB),change_b=$(VIEWS_CHANGE_B_ODB)); do \
+	  $(if $(VIEWS_CHANGE_B_ODB),change_b=$(VIEWS_CHANGE_B_ODB)) \
+	  $(if $(VIEWS_REVISION_3_ODB),revision_3=$(VIEWS_REVISION_3_ODB)); do \
 	  name=$${entry%%=*}; odb=$${entry#*=}; map=$(abspath $(VIEWS_WORK))/$$name.tsv; \
 	  echo "views: spare-cell map of $$odb"; \
 	  ODB=$$odb MAP=$$map $(CHECK_OPENROAD) scripts/spares.tcl > $(VIEWS_WORK)/$$name.spares.log 2>&1 \

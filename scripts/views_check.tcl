@@ -263,8 +263,11 @@ foreach row [lrange $rows 2 end] {
 if { [dict size $listed] != [dict size $spare_cells] } {
   lappend wrong "[dict size $listed] cells listed, [dict size $spare_cells] in the database"
 }
-if { [dict get $by_change a] == 0 } {
+if { [dict get $by_change a] == 0 && $revision ni $::views_rtl_change_a } {
   lappend wrong "no spare used by change A"
+}
+if { [dict get $by_change a] > 0 && $revision in $::views_rtl_change_a } {
+  lappend wrong "spares used by change A, which is in the RTL of $revision"
 }
 if { $unbuilt != 0 && ($unbuilt != [dict size $listed] || "b" in $changes) } {
   lappend wrong "change B not built in $unbuilt rows of [dict size $listed]"

@@ -38,7 +38,13 @@ set third {}
 if { [file exists $change_b_map] } {
   set third [read_map $change_b_map]
 }
-set own [dict get [list {revision 1} $first {revision 2} $second {revision 2 with change B} $third] $revision]
+set own [dict get [list {revision 1} $first {revision 2} $second {revision 2 with change B} $third \
+  {revision 3} {}] $revision]
+# Revision 3 has spares of its own, and change A in its RTL
+set rtl_change_a [expr { $revision in $::views_rtl_change_a }]
+if { $rtl_change_a } {
+  set own [read_map [file join $maps revision_3.tsv]]
+}
 if { [dict size $own] == 0 } {
   error "no spare-cell map of $revision in $maps"
 }
@@ -57,8 +63,8 @@ set used_a 0
 set used_b 0
 dict for {cell entry} $own {
   lassign $entry cluster x y master use
-  set change_a [change_use $first $second $cell]
-  if { [dict size $third] == 0 } {
+  set change_a [expr { $rtl_change_a ? "-" : [change_use $first $second $cell] }]
+  if { [dict size $third] == 0 || $rtl_change_a } {
     set change_b "not built"
   } else {
     set change_b [change_use $second $third $cell]
