@@ -68,7 +68,8 @@ RESPIN_CORES ?= 4
 signoff: power-sources
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-released signoff-revision-3 || status=1; \
-	$(MAKE) --no-print-directory -k views respin-views respin-b-views rev3-views || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-views-released rev3-views-only || status=1; \
+	$(MAKE) --no-print-directory -k check-lef check-lef-fails || status=1; \
 	exit $$status
 
 signoff-released: eco
@@ -91,20 +92,33 @@ signoff-revision-1:
 	  CHECK_SCAN_ODB=$(SIGNOFF_ODB) CHECK_GDS=$(ECO_RESULTS)/6_final.gds || status=1; \
 	exit $$status
 
-# Revision 2 on revision 1's database, then revision 2 with change B on revision 2's, at RESPIN_CORES threads.
-# Each branch runs its steps one after another with -j 1: under the -j 2 of make signoff, the steps of one
-# list otherwise share its job slots, and the XOR and the GDS merge started before their inputs existed.
+# Revision 2 on revision 1's database, then the sign-off of revision 2 beside revision 2 with change B on
+# revision 2's database, each at RESPIN_CORES threads. Each list runs its steps one after another with -j 1:
+# under a -j 2, the steps of one list otherwise share its job slots, and the XOR and the GDS merge started
+# before their inputs existed.
 signoff-revision-2:
 	@status=0; \
 	$(MAKE) --no-print-directory -j 1 -k NUM_CORES=$(RESPIN_CORES) respin-synth respin respin-xor respin-gates \
-	  respin-gates-fails || status=1; \
-	$(MAKE) --no-print-directory -j 1 NUM_CORES=$(RESPIN_CORES) respin-signoff || status=1; \
+	  respin-gates-fails || exit 1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-revision-2-own signoff-change-b || status=1; \
+	exit $$status
+
+signoff-revision-2-own:
+	$(MAKE) --no-print-directory -j 1 NUM_CORES=$(RESPIN_CORES) respin-signoff
+
+signoff-change-b:
+	@status=0; \
 	$(MAKE) --no-print-directory -j 1 -k NUM_CORES=$(RESPIN_CORES) respin-b-synth respin-b respin-b-xor respin-b-gates \
 	  || status=1; \
 	$(MAKE) --no-print-directory -j 1 NUM_CORES=$(RESPIN_CORES) respin-b-signoff || status=1; \
 	exit $$status
 
-.PHONY: signoff-released signoff-revision-1 signoff-revision-2 signoff-revision-3
+# The views of the released revisions one after another, beside revision 3's in a check folder of its own
+signoff-views-released:
+	$(MAKE) --no-print-directory -k views respin-views respin-b-views
+
+.PHONY: signoff-released signoff-revision-1 signoff-revision-2 signoff-revision-3 signoff-revision-2-own
+.PHONY: signoff-change-b signoff-views-released
 
 # The figures of a whole sign-off of the ECO's database written to runs/signoff.csv, which make signoff
 # then compares against. Run after a change that moves them, and commit the file.
@@ -117,11 +131,11 @@ signoff-function:
 signoff-early:
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# The test command of CI: bench, coverage and mutants, the flow through global placement with its
+# The test command of CI: bench, coverage and mutants of revisions 1 and 3, the flow through global placement with its
 # checks, the early sign-off of the placed database, and the floorplan and scan targets. The spares are
 # sized for the routed area, so on the placed database their share is judged against the placed area
 # grown by the flow's figure of 1.286 (flow/spares.tcl).
-ci: signoff-function flow-ci signoff-early ci-checks
+ci: signoff-function rev3-function flow-ci signoff-early ci-checks
 
 ci-checks:
 	$(MAKE) check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
@@ -133,6 +147,7 @@ ci-checks:
 	$(MAKE) respin-xor-empty-fails
 	$(MAKE) check-testmode
 	$(MAKE) check-testmode-fails
+	$(MAKE) rev3-rtl-checks
 
 .PHONY: signoff-function signoff-early ci ci-checks power-sources signoff signoff-record
 

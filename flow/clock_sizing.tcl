@@ -2,7 +2,7 @@
 # The tree builder balances its levels with one buffer size and its sink buffer at the leaves. Each leaf
 # buffer, one that drives clock pins alone, is then set to the smallest of CLOCK_SIZES whose slew at every
 # pin that it drives stays within CLOCK_SLEW_TARGET at the slow corner by the placement estimate. The
-# levels above keep the builder's sizes, so that its balance holds, and the trunk keeps its strong drivers.
+# levels above keep the builder's sizes, so that its balance holds.
 
 set block [ord::get_db_block]
 set sizes $::env(CLOCK_SIZES)
@@ -84,25 +84,3 @@ foreach name [dict keys $buffers] {
 }
 puts "Clock sizing: [dict size $buffers] leaf buffers, [join [lmap {size count} $counts { list $size $count }] {, }],\
   $unmet over [expr { round(1000 * $target) }] ps at slow"
-
-# Trunk drivers
-# The nets within three buffer levels of a clock port cross the macro field on the double-width rule, and
-# their drivers are set to CLOCK_TRUNK_SIZE, since the builder balanced its levels with a smaller buffer.
-if { [info exists ::env(CLOCK_TRUNK_SIZE)] && $::env(CLOCK_TRUNK_SIZE) != "" } {
-  set trunk_drivers 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] != "CLOCK" && ![string match clk* [$net getName]] } {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || [::trunk_level $net] > 3 } {
-      continue
-    }
-    set inst [$driver getInst]
-    if { [regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && [[$inst getMaster] getName] != $::env(CLOCK_TRUNK_SIZE) } {
-      replace_cell [$inst getName] $::env(CLOCK_TRUNK_SIZE)
-      incr trunk_drivers
-    }
-  }
-  puts "Clock sizing: $trunk_drivers trunk drivers set to $::env(CLOCK_TRUNK_SIZE)"
-}

@@ -141,7 +141,7 @@ set ::clock_tree_built 1
 source $::env(TREE_SDC)
 estimate_parasitics -placement
 
-# Revision 3 sizes the tree's buffers below the trunk for power; revision 1 keeps the builder's
+# Revision 3 sizes the leaf buffers for power; revision 1 keeps the builder's
 if { [info exists ::env(CLOCK_SIZES)] && $::env(CLOCK_SIZES) != "" } {
   source [file join [file dirname [info script]] clock_sizing.tcl]
   estimate_parasitics -placement
@@ -157,20 +157,42 @@ if { ![info exists ::env(CLOCK_BALANCE)] || $::env(CLOCK_BALANCE) } {
 # nets of the tree with up to 183 ps at typical (run middle rows). Each clock pin over 110 ps at slow by
 # the placement estimate gets a buffer of its own beside it; at 130 ps by extraction the timing ECO
 # cleared every such miss (third ECO run), and the lower figure leaves room for the estimate.
+# Revision 3 (CLOCK_PIN_UPSIZE) first makes the pin's driver larger, where that is a clock buffer below
+# the trunk, since a buffer of its own puts the pin about 0.2 ns after its leaf and it then sets the skew.
+source [file join [file dirname [info script]] clock_trunk.tcl]
 set slow_pins 0
+set upsized 0
 set dbu [$block getDbUnitsPerMicron]
+set sizes [expr { [info exists ::env(CLOCK_PIN_UPSIZE)] && $::env(CLOCK_PIN_UPSIZE) ? $::env(CLOCK_SIZES) : {} }]
 foreach pin [all_registers -clock_pins] {
   if { [get_property $pin slew_max] <= 0.11 } {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  if { $driver != "NULL" && $sizes != {} && [::trunk_level [$iterm getNet]] > 3 } {
+    set inst [$driver getInst]
+    set built [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if { $built >= 0 } {
+      foreach size [lrange $sizes [expr { $built + 1 }] end] {
+        replace_cell [$inst getName] $size
+        if { [get_property $pin slew_max] <= 0.11 } {
+          break
+        }
+      }
+      incr upsized [expr { [[$inst getMaster] getName] != [lindex $sizes $built] }]
+      if { [get_property $pin slew_max] <= 0.11 } {
+        continue
+      }
+    }
+  }
   set box [$iterm getBBox]
   insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] -load_pins [list $pin] \
     -location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]] \
     -buffer_name clkbuf_pin -net_name clknet_pin
   incr slow_pins
 }
-puts "Clock pins with a slow edge buffered: $slow_pins"
+puts "Clock pins with a slow edge buffered: $slow_pins, drivers made larger: $upsized"
 estimate_parasitics -placement
 
 report_worst_slack -max

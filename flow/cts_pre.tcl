@@ -25,16 +25,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "SRAM clock pins held apart: [llength $::sram_clock_pins]"
-
-# Revision 3 sets the clustering diameter from the sink density; revision 1 keeps its 60 um
-if { [info exists ::env(CLOCK_DIAMETER_FROM_DENSITY)] && $::env(CLOCK_DIAMETER_FROM_DENSITY) } {
-  source [file join [file dirname [info script]] clock_density.tcl]
-  set diameter [::sink_diameter [ord::get_db_block]]
-  set arguments $::env(CTS_ARGS)
-  set index [lsearch -exact $arguments -sink_clustering_max_diameter]
-  if { $index < 0 } {
-    error "CTS_ARGS has no -sink_clustering_max_diameter to set"
-  }
-  lset arguments [expr { $index + 1 }] $diameter
-  set ::env(CTS_ARGS) $arguments
-}

@@ -132,6 +132,9 @@ if { [info exists ::env(ESTIMATE)] && $::env(ESTIMATE) } {
   puts $out "[file tail $::env(ODB)]: the per-instance power in its instances.tsv and the pin activity of its"
   puts $out "workload run, at the typical corner. Figures in mW."
 }
+if { [info exists ::env(SOURCE)] && $::env(SOURCE) != "" } {
+  puts $out "Source: $::env(SOURCE)."
+}
 puts $out ""
 
 proc table { out title columns rows } {
