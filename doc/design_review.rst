@@ -1,7 +1,7 @@
 Coboconk-RRG design review
 ==========================
 
-The plan was reviewed by working concrete cases through it and recomputing its budgets. Each fault found is listed below with its failing case, its fix as the design specification now has it, and the testbench run or run record that covers it. R14 to R18 were found when the fixed plan was reviewed again, and R19 in the first global routing.
+The plan was reviewed by working concrete cases through it and recomputing its budgets. Each fault found is listed below with its failing case, its fix as the design specification now has it, and the testbench run or run record that covers it. R14 to R18 were found when the fixed plan was reviewed again, R19 in the first global routing, R20 to R24 in the review of change B and R25 and R26 in the review of revision 3's clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,28 @@ Change B was reviewed before its ECO script was written, from the interface spec
      - low
      - The argument is stated from the edge that counts the cut. A cut counted at W - 1 or W is applied at W and wins, and one counted at W - 2 or earlier is cleared.
      - testbench run axi, race rounds at W - 2, W - 1 and W
+
+Clock gates of revision 3
+-------------------------
+
+The clock gates that revision 3 adds for power (plan, section Power and revision 3) were reviewed before its flow ran, against the RTL with change A. The review ran the patched design and the design without the gates side by side in the testbench, on all twelve runs of the sign-off bench, four more seeds and the merge run with its test-mode phase, comparing every port on every core and link edge, and the 512 chain-half flags, the counters and the readback register on every core edge. It also ran the control registers alone, both versions together, for 200,000 random cycles, 2,795 of them with a counter clear in the cycle of an increment, and proved with a SAT check that a flag group whose gate is shut keeps its flags for any flag state, clear and adjacent mark. Every port matched in every run. The timing of the gates' enables was not reviewed and is left to sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 34 18
+
+   * - id
+     - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R25
+     - A flag group's enable took the group of the mark's last half, while the flags set the half after the first when the mark crosses. The two agree only because the expander's halves are adjacent, which an assertion states but the bench's build does not check. With a first half of 495 and a last half of 16, group 31 stays shut while flag 496 must be set.
+     - low
+     - The enable takes the group of the first half plus one when the mark crosses, as the flag logic does, so it no longer rests on adjacency.
+     - revision 3's bench on the patched copy, and sign-off's equivalence of its netlist with that copy
+   * - R26
+     - In test mode the readback register's gate is open, so the register loads on every edge, where revision 2 held it between table reads. Its internal state then differs from revision 2's, and a sequential comparison of the two must hold ``test_mode`` low or compare ports only.
+     - low
+     - None. The interface specification lets test mode change internal state, and no port shows it, because each table read captures the register again before its data is returned.
+     - test-mode clocking check, 83 gates

@@ -1,7 +1,7 @@
 Coboconk-RRG integration notes
 ==============================
 
-Coboconk-RRG is handed to chip integration as one hard block, ``coboconk_rrg``, 2801.28 x 1878.66 um, with its signal pins on the west, south and east edges and its supply pins on TopMetal1. The outline was fixed at RTL freeze. Behaviour at the ports and registers is given in the interface specification. The block comes in two revisions with the same cells and the same layers through Cont, revision 1 and the metal-only respin, revision 2 (see Hand-off views).
+Coboconk-RRG is handed to chip integration as one hard block, ``coboconk_rrg``, 2801.28 x 1878.66 um, with its signal pins on the west, south and east edges and its supply pins on TopMetal1. The outline was fixed at RTL freeze. Behaviour at the ports and registers is given in the interface specification. The block comes in two revisions with the same cells and the same layers through Cont, revision 1 and the metal-only respin, revision 2 (see Hand-off views). Revision 3, a full-mask revision with revision 2's function and lower power, is in preparation (see Revision 3).
 
 The chip must meet the following at the block's boundary. The sections below give the details.
 
@@ -151,6 +151,11 @@ Test
 
 ``scan_en`` and ``test_mode`` are held low in operation. The block has eight scan chains (six on ``clk_core``, one on ``clk_ctrl`` and one on ``clk_link``), shifted at 25 MHz on all three clocks. ``test_mode`` opens every clock gate and lets each reset pin drive its domain directly. The link domain is captured in capture cycles of its own, apart from the core and control domains.
 
+Revision 3
+----------
+
+Revision 3 is a full-mask revision with revision 2's function, built for lower power. It fits the same place on the chip as revision 1: the same die, the same pin names, sides, layers and positions, the same TopMetal1 straps as supply pins, and the same 0.10 ns allowance between the ``clk_core`` and ``clk_ctrl`` ports. ``make rev3-views`` ends with a check that its abstract has revision 1's outline, every pin shape and the supply straps. For the chip, two things change. The workload power at typical falls from 34.41 mW to the figure of revision 3's sign-off, and the supply current with it. The clock tree is new, so the latency from the clock ports to the registers differs from revision 1's, and the chip must take the port timing and the insertion from revision 3's own views. Revision 3 is not signed off yet, and its views are not handed off.
+
 Hand-off views
 --------------
 
@@ -175,6 +180,10 @@ Each revision has a folder of views of its own, named after it. Revision 2 is th
      - change B's database on revision 2's
      - ``build/views/revision_2_with_change_B/``
      - ``make respin-b-views``
+   * - revision 3
+     - its own timing ECO's routed database, a full mask set
+     - ``build/views/revision_3/``
+     - ``make rev3-views``
 
 The Liberty models, SPEF and SDC are written at three corners: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM models at -55 C). Each corner, and each mode at each corner, is written in an OpenROAD session of its own, and ``make -j3 views`` runs the sessions side by side. Every view but the GDS begins with a comment line that names its revision, and also its corner and mode where it has them.
 

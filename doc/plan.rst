@@ -526,6 +526,65 @@ On the rebuilt base, ``make respin-b`` found every tapped net by query and took 
 
 That is eight gates and one flop, within the 30 gates. Every cell type is in the spare mix. The clear path runs from control flops to a core flop. The base gives such paths their hold margin with delay cells, which the respin cannot add, so where the ECO's timing shows this path short of hold, spare buffers go into it, and the count stays well within 30. The flop keeps its place in its scan chain, and the respin script must let the equivalence check pair it with ``run_cut``.
 
+Power and revision 3
+--------------------
+
+Revision 3 is a full-mask revision with revision 2's function. It takes the frozen RTL with change A, fits the same place on the chip (same die, pins, supply straps and port clock allowance), and must bring the workload power at the typical corner to 27.5 mW or less, 20% below release 1.0's 34.41 mW. Revisions 1, 2 and 2 with change B stay as released, and revision 3's settings apply to its own build only (``flow/config_rev3.mk``).
+
+The breakdown of release 1.0's workload power (``make power-breakdown``, committed as ``runs/2026-12-27-power-breakdown.rst``) shows where it goes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - power (mW)
+   * - clock buffers, ``sg13g2_buf_16``
+     - 1,315
+     - 15.14
+   * - clock buffers, ``sg13g2_buf_8``, and the builder's dummy loads
+     - 61 and 668
+     - 1.15
+   * - flip-flops on ungated clocks
+     - 2,297
+     - 10.36
+   * - flip-flops behind the 45 clock gates
+     - 2,981
+     - 0.88
+   * - SRAMs (banks 4.35, FIFO 1.6, tables 0.1)
+     - 14
+     - 6.05
+   * - other logic and the clock gates
+     - the rest
+     - 0.83
+
+The gated flops cost little, because their gates are open in 1% to 13% of the workload's cycles. The clock tree feeds almost all of its power into the free-running flops: the tree builder, given no buffer list, drove every level with ``sg13g2_buf_16``, and a leaf drives five clock pins on average. An ``sg13g2_buf_16`` has 4.6 times the input capacitance of an ``sg13g2_buf_4`` and more internal energy per edge. Among the free-running flops, 2,046 change their output in under 1% of the cycles. The largest groups are the sweeper's 512 chain-half flags (about 2.5 mW in their clock pins), the expander's 128-bit readback register and the five 32-bit event counters.
+
+Each fix and what we expected of it, judged on the tree before routing with the placement estimate and the activity of the release's workload run (``make power-estimate``, within 0.7% of sign-off on revision 1's tree and on revision 3's first routed run), then what sign-off measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - expected saving (mW, estimate)
+     - measured by sign-off
+   * - each leaf set to the smallest buffer that keeps 100 ps of clock-pin slew at slow, mostly ``sg13g2_buf_4``
+     - 4 to 7, by how the levels above are built
+     - 7.26 with the levels on ``sg13g2_buf_8`` (34.41 to 27.15 mW), the tree that missed the skew
+   * - clock gates on the chain-half flags (one per group of 16), the readback register and the counters
+     - 3 to 4
+     - 6.14 on that tree (27.15 to 21.01 mW), 3.9 in the flops and the rest in the leaves that feed them
+
+The estimate keeps the release's activity on every register clock pin, so it does not see what a new clock gate saves. Sign-off computes its own activity from the workload run on the final netlist.
+
+The tree builder is given revision 1's settings. Balanced with ``sg13g2_buf_8`` on its levels, the tree took 1.5 mW less by estimate, but once routed its core skew was 0.759 to 0.791 ns at slow against 0.6 ns, although the estimate had read 0.728 ns. Revision 1's ``sg13g2_buf_16`` levels lose about a third of their estimated skew once routed, and with the leaves sized the tree routed at 0.596 ns with an insertion of 2.523 ns (record revision-3). A clock pin that still sees more than 110 ps at slow first gets a larger driver, where its driver is a clock buffer below the trunk, and only then a buffer of its own, since such a buffer puts the pin about 0.2 ns after its leaf. The clustering diameter stays at revision 1's 60 um. Taken from the sink density, as the 90th percentile over the free-running clock pins of the distance to the seventh nearest pin on the same net, it came to 57 um on revision 3's placement without the gates and to 90 um with them, since the gated flags no longer count as free-running. With the ``sg13g2_buf_8`` levels the 90 um tree read 1 mW less than a 60 um one by estimate, with the same skew (0.845 against 0.858 ns), and it was not tried with revision 1's levels. The control tree's balance chain and the trunk rule are kept.
+
+Revision 3's pins are placed at the floorplan from revision 1's io placement (``flow/pins_rev1.tcl``), since its own io placement moved 147 of the 268 signal pins.
+
+The SRAMs' power is their access energy. Banks write on port B in about 9% of the cycles and the FIFO in about 13%, and each of those writes stores a window or a request that a result uses. The region and constants tables are read once per object and group, and their output registers stay on the SRAM's own clock leaf, which the read path's timing needs, so they are not gated.
+
+The new clock gates leave every port unchanged in every cycle. A flag group's gate opens when the group is cleared or a mark falls in it, the readback register's when a table read completes, and a counter's on its increment or a clear. Their test enables are on ``test_mode``, and the test-mode clocking check covers all 83 gates of revision 3. The RTL change is a patch in ``eco/`` applied to a copy after change A, and revision 3's bench runs on that copy.
+
 Timing closure
 --------------
 

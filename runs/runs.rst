@@ -256,3 +256,43 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations, no open, DRC and LVS clean, XORs through Cont empty
      - 732,259
      - 2026-12-26-release-1.0
+   * - revision 3 placement and tree variants
+     - 8bef2cd and the settings of its record, 3 and 4 threads
+     - synthesis and placement with each unreasoned setting turned, then nine clock trees on one placement, judged by estimate
+     - +0.056 placed (estimate)
+     - 0
+     - not judged
+     - estimate only
+     - not routed
+     - 621,577 placed
+     - 2026-12-27-tree-power
+   * - revision 3, run 1: 8x levels, sized leaves, no clock gates
+     - bd0660e, working build, 8 threads
+     - flow, timing ECO, repairs, whole sign-off: 30 passed, record failed (no row); clk_core skew 0.791 ns at slow
+     - +0.079 (sign-off)
+     - 0
+     - +0.041, sign-off
+     - none
+     - 0 router violations, DRC with the maximal deck and LVS clean
+     - 701,901
+     - 2026-12-27-revision-3
+   * - revision 3, run 2: with the clock gates
+     - the settings of 8bef2cd, working build, 7 threads
+     - flow, timing ECO, repairs, sign-off of slack, clocks and power: 21.01 mW; skew 0.759 ns (ECO's extraction)
+     - -0.113 (sign-off)
+     - -0.113
+     - +0.067 (ECO's extraction)
+     - none
+     - 0 router violations, LVS clean
+     - not read
+     - 2026-12-27-revision-3
+   * - revision 3, run 3: revision 1's levels, sized leaves, clock gates
+     - the settings of 5ea41f7 without the pin file, working build, 7 threads
+     - flow, timing ECO, repairs, sign-off: slack, clocks, power (24.31 mW) and the rest passed; clk_core skew 0.607 ns at slow
+     - met (sign-off)
+     - 0
+     - met, sign-off
+     - none
+     - 0 router violations
+     - 709,332
+     - 2026-12-27-revision-3

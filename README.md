@@ -6,6 +6,8 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 **Release 1.0** is commit 3249a77 (tag `release-1.0`). One `make signoff` from a clean checkout of that commit with an empty build folder rebuilt every revision from the RTL and exited with status 0 in 2 hours 48 minutes on 8 threads (record release-1.0 in runs/): revision 1 (the base), revision 2 (the metal-only respin with change A) and revision 2 with change B each gave SIGNOFF PASS under its own configuration (31, 32 and 32 checks passed) with `record` compared against runs/signoff.csv, every project check passed, the layer XORs through Cont of both respins against revision 1 are empty, and the hand-off views of all three were built and checked. `signoff run --release` then gave SIGNOFF PASS on each of the three configurations, with nothing left unrun. Change B awaits the trigger group's approval; its revision is signed off and handed off beside revision 2 without it. Later commits change documents only.
 
+**Revision 3**, the full-mask revision for release 1.1, is in progress and is not signed off. It takes revision 2's function (change A) with 38 clock gates added in the RTL (`eco/rev3_clock_gates.patch`) and a clock tree built for power, and must drop into revision 1's place on the chip with workload power of at most 27.5 mW (`signoff/coboconk_rrg_rev3.limits.toml`). Its column below gives the working-build runs of this work, not a release run (record revision-3). Release 1.1 has not been made. The released revisions are unchanged, and every configuration now runs the kit's maximal DRC deck.
+
 ## Targets and results
 
 Figures come from the release run, the clean-checkout `make signoff` of commit 3249a77 (record release-1.0), unless the source says otherwise. Its timing ECO at 8 threads wrote the same database byte for byte as the 3-thread working-copy run that recorded runs/signoff.csv. Clock-tree figures use sign-off's extracted parasitics. Both respins keep every cell and every layer through Cont of revision 1, so only their timing, power and spare use can differ.
@@ -34,6 +36,18 @@ Figures come from the release run, the clean-checkout `make signoff` of commit 3
 | DRC | clean, no waiver | pass | pass | pass | sign-off drc |
 | metal-only respin | at most 30 spare gates, no cell added, moved or resized, empty XOR through Cont | | 1 spare gate (`spare_50_5`), XOR empty, frozen cells | 9 spare cells (one flop, eight gates), XOR against revision 1 empty, frozen cells | respin-gates, respin-xor, sign-off frozen and goals |
 
+Revision 3 is not in the table above, because it has no release run. In the working build its best run so far, run 3 of record revision-3 (commit 5ea41f7's settings but its pins from its own io placement), gave the following under `signoff/coboconk_rrg_rev3.toml` and the project's checks with sign-off's parasitics:
+
+| target | required | revision 3, run 3 (working build) |
+|---|---|---|
+| power in the workload | at most 27.5 mW | 24.31 mW (34.41 in release 1.0): clock tree 10.3 mW, flip-flops 7.25, SRAMs 6.05 |
+| setup and hold | met | met in both modes at every corner (sign-off slack) |
+| clock skew per domain | at most 0.6 ns | clk_core 0.607 ns at slow, missed by 7 ps; 0.337 ns at fast; clk_ctrl 0.256, clk_link 0.192 |
+| core insertion delay | at most 3.0 ns | 2.533 ns at slow, 1.208 ns at fast |
+| spare cells | 2% of the routed cell area | 2.05%, 139.8 um worst distance, 73 flops |
+| latency and throughput | as for revision 1 | 8, 19, 6 and 280 cycles, as revision 1 |
+| drop-in | revision 1's outline, pins and straps | not met by this run: its io placement moved 147 pins; the settings now place the pins from revision 1's, checked at placement (all 270 equal) and not yet routed |
+
 Cell count: the size check counts 26,236 logic cells without buffers and ties at LANES = 8, the largest accepted value and the one nearest the specification's estimate of about 31,000 cells. The locked limit `cells = 62000` is a ceiling at twice that estimate, because synthesis settings alone move the count by about half, and the design is well inside it.
 
 ## What is closed and what is open
@@ -44,9 +58,9 @@ Closed: the interface specification, the plan and its review table (R1 to R24, R
 
 Closed for release 1.0: the spare share, sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.459 ns at slow against the 0.595 ns of an earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; the double-width rule on the clock trunk nets, held through the timing ECO, its repairs and both respins (record eco-open-trunks); `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; change B's specification, review (R20 to R24), patches and script; and the release run itself: one clean-checkout `make signoff` of 3249a77 that signed off all three revisions with every project check passing and built and checked their views, and `signoff run --release` with SIGNOFF PASS on each configuration (record release-1.0).
 
-Open: no target of the specification. Change B is ready and signed off, and waits only for the trigger group's approval. The views check allows the stand-alone SDC 0.1 ps against the project's constraints: in earlier runs the timer read the same scan-mode endpoint of the same database 1 fs apart in one run and 36 fs in another, and the cause was not traced; in the release run the largest difference was 8 fs (record clean-signoff, record release-1.0).
+Open: revision 3 and release 1.1. Revision 3's power target is met with a margin of 3.2 mW (24.31 mW in run 3), but its core clock skew is 7 ps over 0.6 ns at slow, the run whose pins sit at revision 1's positions has not finished, its figures are not recorded in runs/signoff.csv, and its views were built only in part (the abstract of run 2, on which the drop-in check found the moved pins). signoff/pending lists each item with its figure. Release 1.1, one clean-checkout `make signoff` of all four revisions, has not run. Change B is ready and signed off, and waits only for the trigger group's approval. The views check allows the stand-alone SDC 0.1 ps against the project's constraints: in earlier runs the timer read the same scan-mode endpoint of the same database 1 fs apart in one run and 36 fs in another, and the cause was not traced; in the release run the largest difference was 8 fs (record clean-signoff, record release-1.0).
 
-Known weaknesses: two mutants survive sign-off's mutant check. An inverted test enable of one of the rotator's bank clock gates changes nothing at the ports in either mode, because the registers behind that gate are read only in a cycle whose valid bit was loaded with them, and that load opens the gate anyway. The project's test-mode clocking check (`make check-testmode`) catches it inside the design, since sign-off's bench may not reach there. A region readback register that reloads every cycle is sampled only when the control side completes a table read, and from the request until then no beat is accepted and neither table's SRAM is read, so it reloads the value that it already holds and no sequence at the ports can tell it apart. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. Sign-off's DRC notes that density was not checked, and the kit's extra rules are left out, as a release of over 10,000 cells leaves them out. Two fallback paths of the trunk holding have not been exercised, since no run needed them: the release of a held trunk net that the router's violation report names, and of one that antenna repair gives a diode.
+Known weaknesses: two mutants survive sign-off's mutant check. An inverted test enable of one of the rotator's bank clock gates changes nothing at the ports in either mode, because the registers behind that gate are read only in a cycle whose valid bit was loaded with them, and that load opens the gate anyway. The project's test-mode clocking check (`make check-testmode`) catches it inside the design, since sign-off's bench may not reach there. A region readback register that reloads every cycle is sampled only when the control side completes a table read, and from the request until then no beat is accepted and neither table's SRAM is read, so it reloads the value that it already holds and no sequence at the ports can tell it apart. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. Sign-off's DRC notes that density was not checked. The kit's maximal deck now runs in every configuration's sign-off: it passed on revision 3's first routed layout (run 1, 4,290 s on 5 threads), and its runs on the released revisions' layouts had not finished in this work, so they stand to the next `make signoff`. `signoff run --release` leaves the extra rules out for a design of over 10,000 cells. Revision 3's clock gates bring a new mutant survivor in sign-off's draw (record revision-3): the chain-half flags without their reset. After a core reset every bank address is cleared, so the extra halves that the first sweep reads hold only empty words and no request changes; the extra reads only lengthen that sweep, within the event budget, and the locked bench does not measure it. Two fallback paths of the trunk holding have not been exercised, since no run needed them: the release of a held trunk net that the router's violation report names, and of one that antenna repair gives a diode.
 
 ## Building and testing
 
@@ -54,17 +68,21 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the flow through global placement with its checks, the early sign-off of the placed database, the floorplan, scan, four-state and test-mode checks, and their failures on bad inputs |
+| `make ci` | the test command: bench, coverage and mutants of revisions 1 and 3, the flow through global placement with its checks, the early sign-off of the placed database, the floorplan, scan, four-state and test-mode checks of both, and their failures on bad inputs |
 | `make place`, `make cts`, `make route`, `make final` | the flow stage by stage (results in build/flow) |
 | `make eco` | the timing ECO on the routed database, the open-net stage, and the repairs after the last route (`make eco-repair`), written as the variant `eco` |
-| `make signoff` | every revision from the sources: the flow to GDS, the timing ECO, `signoff run signoff/coboconk_rrg.toml` in both modes on the ECO's database with the project's checks and their failing cases, beside it the respins of revision 2 and of revision 2 with change B, each with its XOR, gate count and sign-off under its own configuration, and the views of all three; record compares with runs/signoff.csv |
+| `make signoff` | every revision from the sources, in two branches: the flow to GDS and the timing ECO of revision 1, then `signoff run signoff/coboconk_rrg.toml` in both modes on the ECO's database with the project's checks and their failing cases beside the respins of revision 2 and of revision 2 with change B, each with its XOR, gate count and sign-off under its own configuration; beside that branch, revision 3's flow, ECO and sign-off with its checks; then the views of all four and the drop-in check of revision 3's LEF; record compares with runs/signoff.csv. Thread counts: NUM_CORES (revision 1), REV3_CORES, RESPIN_CORES |
 | `make signoff-record`, `make respin-signoff-record` | a whole sign-off that writes its figures to runs/signoff.csv, after a change that moves them |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
 | `make respin`, `make respin-synth`, `make respin-xor`, `make respin-gates`, `make respin-equiv`, `make respin-signoff` | revision 2 on revision 1's database, the netlist of the patched RTL, the layer XOR through Cont, the count of spare gates used, sign-off's equivalence, and the whole sign-off |
 | `make respin-b-rtl`, `make respin-b-bench`, `make respin-b`, `make respin-b-synth`, `make respin-b-xor`, `make respin-b-gates`, `make respin-b-equiv`, `make respin-b-signoff`, `make respin-b-views` | the same for revision 2 with change B, on revision 2's database |
 | `make views`, `make respin-views` | the hand-off views of revisions 1 and 2 (GDS, LEF, Liberty and SPEF at three corners, synthesized and final netlists, SDC per mode and corner, spare-cell map), checked, and the check's failure on a damaged copy |
+| `make rev3-rtl`, `make rev3-place`, `make rev3-cts`, `make rev3-route`, `make rev3-final`, `make rev3-eco` | revision 3: the RTL with change A and its clock gates (a copy in build/rev3), and its flow stage by stage with its own settings (flow/config_rev3.mk), to the timing ECO |
+| `make rev3-signoff`, `make rev3-signoff-record`, `make rev3-views` | sign-off of revision 3 with the project's checks on its database and RTL, the recording of its figures, and its views with the drop-in check of its LEF against revision 1's and that check's failure on a moved pin |
+| `make rev3-function`, `make rev3-rtl-checks` | revision 3's bench, coverage and mutants, and its four-state and test-mode checks (83 clock gates), as CI runs them |
+| `make power-breakdown`, `make power-estimate` | the workload power by clock-tree level and size, clock gate, unit and SRAM port from a sign-off run's power check, and the same breakdown by estimate for an unrouted database (POWER_ODB) |
 
-CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit b015223 it passed its four steps in 5 minutes 47 seconds with an empty HOME. `make signoff` runs outside CI. On 8 threads, the release run (the clean-checkout `make signoff` of 3249a77) took 2 hours 48 minutes: the flow 47 minutes (detailed routing 31 minutes), the timing ECO and repairs 24 minutes, the sign-off of revision 1 14 minutes beside the respin of revision 2 and its sign-off (36 minutes), then revision 2 with change B (36 minutes) and the views of all three (25 minutes). The clean run of ce84836 on a more loaded machine took 4 hours 10 minutes for the same steps.
+CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit b015223 it passed its four steps in 5 minutes 47 seconds with an empty HOME, and revision 3's function checks, added since, took about 9 minutes on their own in the working build. `make signoff` runs outside CI, and in its present form, with revision 3 and the maximal deck, it has not yet run from a clean checkout. On 8 threads, the release run (the clean-checkout `make signoff` of 3249a77) took 2 hours 48 minutes: the flow 47 minutes (detailed routing 31 minutes), the timing ECO and repairs 24 minutes, the sign-off of revision 1 14 minutes beside the respin of revision 2 and its sign-off (36 minutes), then revision 2 with change B (36 minutes) and the views of all three (25 minutes). The clean run of ce84836 on a more loaded machine took 4 hours 10 minutes for the same steps.
 
 ## Layout of the repository
 
