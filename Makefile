@@ -211,6 +211,14 @@ layout-picture:
 
 .PHONY: layout-picture
 
+# Cells, area and timing of a placement stage by estimate (PLACE_STAGE, a database name without .odb)
+PLACE_STAGE ?= 3_place
+run-place-compare:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_compare.tcl RUN_LOG_NAME_STEM=$(PLACE_STAGE)_compare \
+	  REPORT_ODB=$(PLACE_STAGE).odb
+
+.PHONY: run-place-compare
+
 # Global route alone, ahead of detailed routing
 globalroute:
 	$(ORFS) grt

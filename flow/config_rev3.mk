@@ -13,7 +13,7 @@ export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import j
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins_rev1.tcl
 
 # Synthesis and placement as revision 1's, judged on revision 3's RTL after placement with its repairs, by
-# placement estimate at slow (flow/place_compare.tcl):
+# placement estimate at slow (make rev3-place-compare):
 # - ABC_AREA = 1: 38,396 cells and 621,577 um2 with +0.056 ns of setup. ABC_AREA = 0 gave 34,073 cells and
 #   621,693 um2, the same area, with -0.354 ns. The logic outside the clock tree and the flip-flops takes
 #   2% of the workload power, so its cell count does not matter for power.
