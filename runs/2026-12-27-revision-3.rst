@@ -135,10 +135,20 @@ The latest pin is a spare flop on its own clock-pin buffer, and the earliest a g
      - -0.113, +0.067
      - met (sign-off slack), +0.063 and +0.015 by the ECO's extraction
 
-Run 4 (variant ``rev3p``) is run 3's settings with the pins placed from revision 1's io placement. Its
-placement has every one of the 270 block pins where revision 1 has it, and the tree's own balance read
-0.510 ns by estimate against run 3's 0.563 ns. Its result is in the README and the closing figures of this
-record as far as it got.
+Run 4 (variant ``rev3p``, the settings of commit 5ea41f7) is run 3's settings with the pins placed from
+revision 1's io placement. Its placement has every one of the 270 block pins where revision 1 has it, and
+the tree's own balance read 0.510 ns by estimate against run 3's 0.563 ns. The routed database, before
+the timing ECO, read with the ECO's extraction (the same scaling as sign-off's):
+
+.. code-block:: text
+
+   CHECK clock_skew_clk_core_slow PASS 0.503 ns (limit 0.6), 4882 clock pins, latency 1.858 to 2.360 ns
+   CHECK clock_insertion_clk_core_slow PASS 2.360 ns (limit 3.0) at u_lane_rotator.bank_valid[2]$_DFF_PN0_/CLK
+   CHECK clock_skew_clk_core_fast PASS 0.241 ns (limit 0.6)
+   Routed database, slow: setup -0.571 ns (total -0.571), hold 0.162 ns (total 0.000)
+   Routed database, fast: setup 3.173 ns (total 0.000), hold -0.027 ns (total -0.079)
+
+The ECO's repair of slew and capacitance (57 and 61 pins) left no setup miss for its timing repair.
 
 Function of the gated RTL
 -------------------------
