@@ -7,6 +7,10 @@ positions (run record tree-power gives the placement and tree
 experiments that came first). Figures at slow are with sign-off's extracted parasitics unless a line says
 otherwise; skew and insertion are the project's clock-tree check on the routed database.
 
+.. image:: 2026-12-27-revision-3.png
+
+The picture is run 3's routed database after its timing ECO.
+
 Runs
 ----
 
