@@ -87,8 +87,10 @@ Run 3 (variant ``rev3h``) kept the clock gates and went back to revision 1's bui
 ``sg13g2_buf_8`` and 7 stayed ``sg13g2_buf_16``. A clock pin over 110 ps at slow first got a larger driver,
 which none of the 40 such pins could use, since each hung on a level net of the builder's and not on a
 leaf. The timing ECO closed at +0.063 ns of setup and +0.015 ns of hold by its own extraction. Sign-off
-passed slack in both modes at every corner, clocks, electrical, power, routing, antennas, crossings,
-equivalence and the bench, and read 24.31 mW. The project's clock-tree check failed by 7 ps:
+gave SIGNOFF OPEN with 30 checks passed and only ``record`` open (no row yet): slack in both modes at every
+corner (+0.159 ns of setup, +0.010 ns of hold), clocks, electrical, power (24.31 mW), IR drop, routing,
+antennas, crossings, equivalence, the bench on both netlists, mutants, LVS, and DRC with the maximal deck
+(3,522 s on 5 threads). The project's clock-tree check failed by 7 ps:
 
 .. code-block:: text
 
@@ -134,10 +136,10 @@ The latest pin is a spare flop on its own clock-pin buffer, and the earliest a g
      - 2.253, 1.075
      - 2.997, 1.287 (ECO's extraction)
      - 2.533, 1.208
-   * - setup at slow, hold at fast (ns)
+   * - setup at slow, hold (ns)
      - +0.083, +0.097
      - -0.113, +0.067
-     - met (sign-off slack), +0.063 and +0.015 by the ECO's extraction
+     - +0.159, +0.010 (sign-off)
 
 Run 4 (variant ``rev3p``, the settings of commit 5ea41f7) is run 3's settings with the pins placed from
 revision 1's io placement. Its placement has every one of the 270 block pins where revision 1 has it, and

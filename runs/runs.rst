@@ -288,11 +288,11 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 2026-12-27-revision-3
    * - revision 3, run 3: revision 1's levels, sized leaves, clock gates
      - the settings of 5ea41f7 without the pin file, working build, 7 threads
-     - flow, timing ECO, repairs, sign-off: slack, clocks, power (24.31 mW) and the rest passed; clk_core skew 0.607 ns at slow
-     - met (sign-off)
+     - flow, timing ECO, repairs, sign-off: SIGNOFF OPEN, 30 passed, record open; power 24.31 mW; clk_core skew 0.607 ns at slow
+     - +0.159 (sign-off)
      - 0
-     - met, sign-off
+     - +0.010, sign-off
      - none
-     - 0 router violations
+     - 0 router violations, DRC with the maximal deck and LVS clean
      - 709,332
      - 2026-12-27-revision-3

@@ -41,13 +41,13 @@ Revision 3 is not in the table above, because it has no release run. In the work
 | target | required | revision 3, run 3 | revision 3, run 4 |
 |---|---|---|---|
 | power in the workload | at most 27.5 mW | 24.31 mW (34.41 in release 1.0): clock tree 10.3 mW, flip-flops 7.25, SRAMs 6.05 | not measured |
-| setup and hold | met | met in both modes at every corner (sign-off slack) | not signed off |
+| setup and hold | met | +0.159 ns setup, +0.010 ns hold, both modes at every corner (sign-off) | +0.109 ns setup at slow, +0.028 ns hold at fast after its ECO (the ECO's extraction) |
 | clock skew per domain | at most 0.6 ns | clk_core 0.607 ns at slow (missed by 7 ps) and 0.337 ns at fast; clk_ctrl 0.256, clk_link 0.192 | clk_core 0.503 ns at slow and 0.241 ns at fast on the routed database before the ECO (the ECO's extraction) |
 | core insertion delay | at most 3.0 ns | 2.533 ns at slow, 1.208 ns at fast | 2.360 ns at slow, 1.049 ns at fast, as above |
 | spare cells | 2% of the routed cell area | 2.05%, 139.8 um worst distance, 73 flops | not measured |
 | latency and throughput | as for revision 1 | 8, 19, 6 and 280 cycles | the same RTL |
 | drop-in | revision 1's outline, pins and straps | not met: its io placement moved 147 pins | all 270 block pins at revision 1's positions in its placement; LEF not yet written |
-| DRC with the maximal deck, LVS | clean | LVS clean; DRC not finished when this work ended | not run |
+| DRC with the maximal deck, LVS | clean | both clean (sign-off: SIGNOFF OPEN, 30 passed, only record open) | not run |
 
 Cell count: the size check counts 26,236 logic cells without buffers and ties at LANES = 8, the largest accepted value and the one nearest the specification's estimate of about 31,000 cells. The locked limit `cells = 62000` is a ceiling at twice that estimate, because synthesis settings alone move the count by about half, and the design is well inside it.
 
