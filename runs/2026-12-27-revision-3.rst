@@ -1,5 +1,5 @@
-Revision 3: routed runs, power met, core skew 7 ps over
-=======================================================
+Revision 3: routed runs, power and skew met, whole sign-off of the final settings not run
+=========================================================================================
 
 Revision 3 was routed and signed off in the working build three times on the same floorplan and with
 revision 1's synthesis and placement settings, and a fourth run was started with revision 1's pin
@@ -154,7 +154,30 @@ the timing ECO, read with the ECO's extraction (the same scaling as sign-off's):
    Routed database, slow: setup -0.571 ns (total -0.571), hold 0.162 ns (total 0.000)
    Routed database, fast: setup 3.173 ns (total 0.000), hold -0.027 ns (total -0.079)
 
-The ECO's repair of slew and capacitance (57 and 61 pins) left no setup miss for its timing repair.
+The ECO's repair of slew and capacitance (57 and 61 pins) left no setup miss for its timing repair, and
+the ECO closed at +0.109 ns of setup at slow and +0.028 ns of hold at fast by its own extraction, with no
+slew or capacitance miss and no repair left for the stage after the last route. The abstract written from
+its final database drops into revision 1's place:
+
+.. code-block:: text
+
+   CHECK lef_outline PASS coboconk_rrg, 2801.28 x 1878.66 um at (0.0, 0.0)
+   CHECK lef_pins PASS 268 pins, 268 shapes equal
+   CHECK lef_supply PASS 2 pins, 222 shapes equal
+
+Sign-off's slack, clocks and power on run 4's final database (``--only slack,clocks,power``) passed, and the
+project's clock-tree and spare checks with sign-off's parasitics passed:
+
+.. code-block:: text
+
+   figures: power_mw=24.436 period_ns=8.5106 setup_slack_ns=0.10853 hold_slack_ns=0.048398
+   CHECK clock_skew_clk_core_slow PASS 0.489 ns (limit 0.6), 4882 clock pins, latency 1.861 to 2.351 ns
+   CHECK clock_skew_clk_core_fast PASS 0.250 ns (limit 0.6), 4882 clock pins, latency 0.835 to 1.085 ns
+   CHECK spare_area PASS 2.06% of the cell area (target 2%, 2.0 to 2.5), 14548 of 705255 um2 in 103 clusters
+
+With its pins where revision 1 has them, the placement changed, and the tree came out with 0.118 ns less
+skew than run 3's at slow. The rest of its sign-off (DRC with the maximal deck, LVS, IR drop, the bench on
+the netlists, mutants and the other checks) and the project's other checks did not run in this work.
 
 Function of the gated RTL
 -------------------------

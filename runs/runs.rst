@@ -296,3 +296,13 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations, DRC with the maximal deck and LVS clean
      - 709,332
      - 2026-12-27-revision-3
+   * - revision 3, run 4: run 3's settings with revision 1's pins
+     - 5ea41f7, working build, 7 threads
+     - flow, timing ECO, repairs; sign-off of slack, clocks and power only (24.44 mW); clk_core skew 0.489 ns at slow; LEF drops into revision 1's place
+     - +0.109 (sign-off)
+     - 0
+     - +0.048, sign-off
+     - none
+     - 0 router violations; DRC and LVS not run
+     - 705,255
+     - 2026-12-27-revision-3

@@ -36,18 +36,18 @@ Figures come from the release run, the clean-checkout `make signoff` of commit 3
 | DRC | clean, no waiver | pass | pass | pass | sign-off drc |
 | metal-only respin | at most 30 spare gates, no cell added, moved or resized, empty XOR through Cont | | 1 spare gate (`spare_50_5`), XOR empty, frozen cells | 9 spare cells (one flop, eight gates), XOR against revision 1 empty, frozen cells | respin-gates, respin-xor, sign-off frozen and goals |
 
-Revision 3 is not in the table above, because it has no release run. In the working build, run 3 of record revision-3 (commit 5ea41f7's settings, but with the pins of its own io placement) and run 4 (commit 5ea41f7's settings, pins at revision 1's positions, stopped after its timing ECO's route when this work ended) gave the following under `signoff/coboconk_rrg_rev3.toml` and the project's checks:
+Revision 3 is not in the table above, because it has no release run. In the working build, run 3 of record revision-3 (commit 5ea41f7's settings, but with the pins of its own io placement) and run 4 (commit 5ea41f7's settings, pins at revision 1's positions, through its timing ECO and a partial sign-off) gave the following under `signoff/coboconk_rrg_rev3.toml` and the project's checks, with sign-off's parasitics:
 
 | target | required | revision 3, run 3 | revision 3, run 4 |
 |---|---|---|---|
-| power in the workload | at most 27.5 mW | 24.31 mW (34.41 in release 1.0): clock tree 10.3 mW, flip-flops 7.25, SRAMs 6.05 | not measured |
-| setup and hold | met | +0.159 ns setup, +0.010 ns hold, both modes at every corner (sign-off) | +0.109 ns setup at slow, +0.028 ns hold at fast after its ECO (the ECO's extraction) |
-| clock skew per domain | at most 0.6 ns | clk_core 0.607 ns at slow (missed by 7 ps) and 0.337 ns at fast; clk_ctrl 0.256, clk_link 0.192 | clk_core 0.503 ns at slow and 0.241 ns at fast on the routed database before the ECO (the ECO's extraction) |
-| core insertion delay | at most 3.0 ns | 2.533 ns at slow, 1.208 ns at fast | 2.360 ns at slow, 1.049 ns at fast, as above |
-| spare cells | 2% of the routed cell area | 2.05%, 139.8 um worst distance, 73 flops | not measured |
+| power in the workload | at most 27.5 mW | 24.31 mW (34.41 in release 1.0): clock tree 10.3 mW, flip-flops 7.25, SRAMs 6.05 | 24.44 mW: clock tree 10.4 mW, flip-flops 7.25, SRAMs 6.05 |
+| setup and hold | met | +0.159 ns setup, +0.010 ns hold, both modes at every corner (sign-off) | +0.109 ns setup, +0.048 ns hold, both modes at every corner (sign-off slack) |
+| clock skew per domain | at most 0.6 ns | clk_core 0.607 ns at slow (missed by 7 ps) and 0.337 ns at fast; clk_ctrl 0.256, clk_link 0.192 | clk_core 0.489 ns at slow, 0.250 ns at fast; clk_ctrl 0.260 and 0.115, clk_link 0.207 and 0.105 |
+| core insertion delay | at most 3.0 ns | 2.533 ns at slow, 1.208 ns at fast | 2.351 ns at slow, 1.085 ns at fast |
+| spare cells | 2% of the routed cell area | 2.05%, 139.8 um worst distance, 73 flops | 2.06%, 140.4 um worst distance |
 | latency and throughput | as for revision 1 | 8, 19, 6 and 280 cycles | the same RTL |
-| drop-in | revision 1's outline, pins and straps | not met: its io placement moved 147 pins | all 270 block pins at revision 1's positions in its placement; LEF not yet written |
-| DRC with the maximal deck, LVS | clean | both clean (sign-off: SIGNOFF OPEN, 30 passed, only record open) | not run |
+| drop-in | revision 1's outline, pins and straps | not met: its io placement moved 147 pins | met: its LEF has revision 1's outline, all 268 signal pin shapes and all 222 supply strap shapes (check-lef) |
+| DRC with the maximal deck, LVS | clean | both clean (sign-off: SIGNOFF OPEN, 30 passed, only record open) | not run; sign-off ran only slack, clocks and power (all passed) |
 
 Cell count: the size check counts 26,236 logic cells without buffers and ties at LANES = 8, the largest accepted value and the one nearest the specification's estimate of about 31,000 cells. The locked limit `cells = 62000` is a ceiling at twice that estimate, because synthesis settings alone move the count by about half, and the design is well inside it.
 
@@ -59,7 +59,7 @@ Closed: the interface specification, the plan and its review table (R1 to R24, R
 
 Closed for release 1.0: the spare share, sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.459 ns at slow against the 0.595 ns of an earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; the double-width rule on the clock trunk nets, held through the timing ECO, its repairs and both respins (record eco-open-trunks); `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; change B's specification, review (R20 to R24), patches and script; and the release run itself: one clean-checkout `make signoff` of 3249a77 that signed off all three revisions with every project check passing and built and checked their views, and `signoff run --release` with SIGNOFF PASS on each configuration (record release-1.0).
 
-Open: revision 3 and release 1.1. Revision 3's power target is met with a margin of 3.2 mW (24.31 mW in run 3), whose core clock skew was 7 ps over 0.6 ns at slow. Run 4, with revision 1's pin positions, routed at 0.503 ns of skew before its timing ECO, and was stopped in that ECO's route when this work ended, so revision 3 has no sign-off of its final settings, no row in runs/signoff.csv, and views built only in part (the abstract of run 2, on which the drop-in check found the moved pins). signoff/pending lists each item with its figure. Release 1.1, one clean-checkout `make signoff` of all four revisions, has not run. Change B is ready and signed off, and waits only for the trigger group's approval. The views check allows the stand-alone SDC 0.1 ps against the project's constraints: in earlier runs the timer read the same scan-mode endpoint of the same database 1 fs apart in one run and 36 fs in another, and the cause was not traced; in the release run the largest difference was 8 fs (record clean-signoff, record release-1.0).
+Open: revision 3 and release 1.1. Revision 3's final settings (run 4) meet the power target with a margin of 3.1 mW (24.44 mW), the skew (0.489 ns at slow), setup and hold, and drop into revision 1's place, but their whole sign-off has not run: DRC, LVS, IR drop, the bench on the netlists, mutants and the rest, the project's other checks on that database, the recording of its figures in runs/signoff.csv and its full views. Run 3, with the same tree and gates but its own pin positions, passed all of sign-off but record (SIGNOFF OPEN) and missed the skew by 7 ps. signoff/pending lists each item with its figure. Release 1.1, one clean-checkout `make signoff` of all four revisions, has not run. Change B is ready and signed off, and waits only for the trigger group's approval. The views check allows the stand-alone SDC 0.1 ps against the project's constraints: in earlier runs the timer read the same scan-mode endpoint of the same database 1 fs apart in one run and 36 fs in another, and the cause was not traced; in the release run the largest difference was 8 fs (record clean-signoff, record release-1.0).
 
 Known weaknesses: two mutants survive sign-off's mutant check. An inverted test enable of one of the rotator's bank clock gates changes nothing at the ports in either mode, because the registers behind that gate are read only in a cycle whose valid bit was loaded with them, and that load opens the gate anyway. The project's test-mode clocking check (`make check-testmode`) catches it inside the design, since sign-off's bench may not reach there. A region readback register that reloads every cycle is sampled only when the control side completes a table read, and from the request until then no beat is accepted and neither table's SRAM is read, so it reloads the value that it already holds and no sequence at the ports can tell it apart. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. Sign-off's DRC notes that density was not checked. The kit's maximal deck now runs in every configuration's sign-off: it passed on revision 3's first routed layout (run 1, 4,290 s on 5 threads), and its runs on the released revisions' layouts had not finished in this work, so they stand to the next `make signoff`. `signoff run --release` leaves the extra rules out for a design of over 10,000 cells. Revision 3's clock gates bring a new mutant survivor in sign-off's draw (record revision-3): the chain-half flags without their reset. After a core reset every bank address is cleared, so the extra halves that the first sweep reads hold only empty words and no request changes; the extra reads only lengthen that sweep, within the event budget, and the locked bench does not measure it. Two fallback paths of the trunk holding have not been exercised, since no run needed them: the release of a held trunk net that the router's violation report names, and of one that antenna repair gives a diode.
 
