@@ -6,7 +6,7 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 **Release 1.0** is commit 3249a77 (tag `release-1.0`). One `make signoff` from a clean checkout of that commit with an empty build folder rebuilt every revision from the RTL and exited with status 0 in 2 hours 48 minutes on 8 threads (record release-1.0 in runs/): revision 1 (the base), revision 2 (the metal-only respin with change A) and revision 2 with change B each gave SIGNOFF PASS under its own configuration (31, 32 and 32 checks passed) with `record` compared against runs/signoff.csv, every project check passed, the layer XORs through Cont of both respins against revision 1 are empty, and the hand-off views of all three were built and checked. `signoff run --release` then gave SIGNOFF PASS on each of the three configurations, with nothing left unrun. Change B awaits the trigger group's approval; its revision is signed off and handed off beside revision 2 without it. Later commits change documents only.
 
-**Revision 3**, the full-mask revision for release 1.1, is in progress and is not signed off. It takes revision 2's function (change A) with 38 clock gates added in the RTL (`eco/rev3_clock_gates.patch`) and a clock tree built for power, and must drop into revision 1's place on the chip with workload power of at most 27.5 mW (`signoff/coboconk_rrg_rev3.limits.toml`). Its column below gives the working-build runs of this work, not a release run (record revision-3). Release 1.1 has not been made. The released revisions are unchanged, and every configuration now runs the kit's maximal DRC deck.
+**Revision 3**, the full-mask revision for release 1.1, is in progress and is not signed off. It takes revision 2's function (change A) with 38 clock gates added in the RTL (`eco/rev3_clock_gates.patch`) and a clock tree built for power, and must drop into revision 1's place on the chip with workload power of at most 27.5 mW (`signoff/coboconk_rrg_rev3.limits.toml`). The table after the release table gives its runs in the working build, not a release run (record revision-3). Release 1.1 has not been made. The released revisions are unchanged, and every configuration now runs the kit's maximal DRC deck.
 
 ## Targets and results
 
