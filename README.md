@@ -61,7 +61,7 @@ Closed for release 1.0: the spare share, sized for the routed area and at 2.11% 
 
 Open: revision 3 and release 1.1. Revision 3's final settings (run 4) meet the power target with a margin of 3.1 mW (24.44 mW), the skew (0.489 ns at slow), setup and hold, and drop into revision 1's place, but their whole sign-off has not run: DRC, LVS, IR drop, the bench on the netlists, mutants and the rest, the project's other checks on that database, the recording of its figures in runs/signoff.csv and its full views. Run 3, with the same tree and gates but its own pin positions, passed all of sign-off but record (SIGNOFF OPEN) and missed the skew by 7 ps. signoff/pending lists each item with its figure. Release 1.1, one clean-checkout `make signoff` of all four revisions, has not run. Change B is ready and signed off, and waits only for the trigger group's approval. The views check allows the stand-alone SDC 0.1 ps against the project's constraints: in earlier runs the timer read the same scan-mode endpoint of the same database 1 fs apart in one run and 36 fs in another, and the cause was not traced; in the release run the largest difference was 8 fs (record clean-signoff, record release-1.0).
 
-Known weaknesses: two mutants survive sign-off's mutant check. An inverted test enable of one of the rotator's bank clock gates changes nothing at the ports in either mode, because the registers behind that gate are read only in a cycle whose valid bit was loaded with them, and that load opens the gate anyway. The project's test-mode clocking check (`make check-testmode`) catches it inside the design, since sign-off's bench may not reach there. A region readback register that reloads every cycle is sampled only when the control side completes a table read, and from the request until then no beat is accepted and neither table's SRAM is read, so it reloads the value that it already holds and no sequence at the ports can tell it apart. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. Sign-off's DRC notes that density was not checked. The kit's maximal deck now runs in every configuration's sign-off: it passed on revision 3's first routed layout (run 1, 4,290 s on 5 threads), and its runs on the released revisions' layouts had not finished in this work, so they stand to the next `make signoff`. `signoff run --release` leaves the extra rules out for a design of over 10,000 cells. Revision 3's clock gates bring a new mutant survivor in sign-off's draw (record revision-3): the chain-half flags without their reset. After a core reset every bank address is cleared, so the extra halves that the first sweep reads hold only empty words and no request changes; the extra reads only lengthen that sweep, within the event budget, and the locked bench does not measure it. Two fallback paths of the trunk holding have not been exercised, since no run needed them: the release of a held trunk net that the router's violation report names, and of one that antenna repair gives a diode.
+Known weaknesses: two mutants survive sign-off's mutant check. An inverted test enable of one of the rotator's bank clock gates changes nothing at the ports in either mode, because the registers behind that gate are read only in a cycle whose valid bit was loaded with them, and that load opens the gate anyway. The project's test-mode clocking check (`make check-testmode`) catches it inside the design, since sign-off's bench may not reach there. A region readback register that reloads every cycle is sampled only when the control side completes a table read, and from the request until then no beat is accepted and neither table's SRAM is read, so it reloads the value that it already holds and no sequence at the ports can tell it apart. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. Sign-off's DRC notes that density was not checked. The kit's maximal deck now runs in every configuration's sign-off. In this work it passed on the release's GDS of revision 2 and of revision 2 with change B (`signoff run --only drc`, 5,440 and 5,414 s on 3 threads) and on revision 3's runs 1 and 3; its run on revision 1's GDS had not finished, so that one stands to the next `make signoff`. `signoff run --release` leaves the extra rules out for a design of over 10,000 cells. Revision 3's clock gates bring a new mutant survivor in sign-off's draw (record revision-3): the chain-half flags without their reset. After a core reset every bank address is cleared, so the extra halves that the first sweep reads hold only empty words and no request changes; the extra reads only lengthen that sweep, within the event budget, and the locked bench does not measure it. Two fallback paths of the trunk holding have not been exercised, since no run needed them: the release of a held trunk net that the router's violation report names, and of one that antenna repair gives a diode.
 
 ## Building and testing
 
