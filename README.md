@@ -55,7 +55,7 @@ Cell count: the size check counts 26,236 logic cells without buffers and ties at
 
 RTL freeze: the RTL was frozen at commit dbc5b88. From there on an RTL change needs a reason from a report, a review or a failing test; none was made since.
 
-Closed: the interface specification, the plan and its review table (R1 to R24, R20 to R24 for change B), the RTL of every unit at full size, the self-checking testbench with its reference model (12 runs), coverage and mutants, equivalence of the final netlist with the synthesis netlist and the RTL, the gate-level bench on both netlists, the functional and scan constraints, the floorplan with middle rows, pins, power grid, scan replacement and stitching, routing with no router violation, antennas, LVS, DRC, static IR drop, clock-domain crossings, and the project's checks of the targets that sign-off does not measure.
+Closed: the interface specification, the plan and its review table (R1 to R26, R20 to R24 for change B and R25 and R26 for revision 3's clock gates), the RTL of every unit at full size, the self-checking testbench with its reference model (12 runs), coverage and mutants, equivalence of the final netlist with the synthesis netlist and the RTL, the gate-level bench on both netlists, the functional and scan constraints, the floorplan with middle rows, pins, power grid, scan replacement and stitching, routing with no router violation, antennas, LVS, DRC, static IR drop, clock-domain crossings, and the project's checks of the targets that sign-off does not measure.
 
 Closed for release 1.0: the spare share, sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.459 ns at slow against the 0.595 ns of an earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; the double-width rule on the clock trunk nets, held through the timing ECO, its repairs and both respins (record eco-open-trunks); `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; change B's specification, review (R20 to R24), patches and script; and the release run itself: one clean-checkout `make signoff` of 3249a77 that signed off all three revisions with every project check passing and built and checked their views, and `signoff run --release` with SIGNOFF PASS on each configuration (record release-1.0).
 
