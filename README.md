@@ -83,7 +83,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make rev3-function`, `make rev3-rtl-checks` | revision 3's bench, coverage and mutants, and its four-state and test-mode checks (83 clock gates), as CI runs them |
 | `make power-breakdown`, `make power-estimate` | the workload power by clock-tree level and size, clock gate, unit and SRAM port from a sign-off run's power check, and the same breakdown by estimate for an unrouted database (POWER_ODB) |
 
-CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit b015223 it passed its four steps in 5 minutes 47 seconds with an empty HOME, and revision 3's function checks, added since, took about 9 minutes on their own in the working build. `make signoff` runs outside CI, and in its present form, with revision 3 and the maximal deck, it has not yet run from a clean checkout. On 8 threads, the release run (the clean-checkout `make signoff` of 3249a77) took 2 hours 48 minutes: the flow 47 minutes (detailed routing 31 minutes), the timing ECO and repairs 24 minutes, the sign-off of revision 1 14 minutes beside the respin of revision 2 and its sign-off (36 minutes), then revision 2 with change B (36 minutes) and the views of all three (25 minutes). The clean run of ce84836 on a more loaded machine took 4 hours 10 minutes for the same steps.
+CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit 0fd9f2c it passed its five steps, revision 3's function and RTL checks among them, in about 10 minutes with an empty HOME. `make signoff` runs outside CI, and in its present form, with revision 3 and the maximal deck, it has not yet run from a clean checkout. On 8 threads, the release run (the clean-checkout `make signoff` of 3249a77) took 2 hours 48 minutes: the flow 47 minutes (detailed routing 31 minutes), the timing ECO and repairs 24 minutes, the sign-off of revision 1 14 minutes beside the respin of revision 2 and its sign-off (36 minutes), then revision 2 with change B (36 minutes) and the views of all three (25 minutes). The clean run of ce84836 on a more loaded machine took 4 hours 10 minutes for the same steps.
 
 ## Layout of the repository
 
