@@ -56,3 +56,22 @@ coboconk_rrg_respin_b,setup_slack_ns,0.083348
 coboconk_rrg_respin_b,synth_cells,28821
 coboconk_rrg_respin_b,timed_endpoints,24479
 coboconk_rrg_respin_b,wire_length_um,3.56727e+06
+coboconk_rrg_rev3,bench_eoe_latency_cycles,6
+coboconk_rrg_rev3,bench_event_cycles,280
+coboconk_rrg_rev3,bench_object_interval_cycles,8
+coboconk_rrg_rev3,bench_object_latency_cycles,19
+coboconk_rrg_rev3,bench_workload_end_ns,251820
+coboconk_rrg_rev3,bench_workload_start_ns,201556
+coboconk_rrg_rev3,cell_area_um2,705255
+coboconk_rrg_rev3,core_area_um2,5.1617e+06
+coboconk_rrg_rev3,die_area_um2,5.26265e+06
+coboconk_rrg_rev3,excepted_endpoints,102
+coboconk_rrg_rev3,exceptions,15
+coboconk_rrg_rev3,hold_slack_ns,0.048398
+coboconk_rrg_rev3,max_delays_ns,6
+coboconk_rrg_rev3,period_ns,8.5106
+coboconk_rrg_rev3,power_mw,24.4358
+coboconk_rrg_rev3,setup_slack_ns,0.108532
+coboconk_rrg_rev3,synth_cells,28591
+coboconk_rrg_rev3,timed_endpoints,24545
+coboconk_rrg_rev3,wire_length_um,3.57325e+06

@@ -59,7 +59,7 @@ Closed: the interface specification, the plan and its review table (R1 to R26, R
 
 Closed for release 1.0: the spare share, sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.459 ns at slow against the 0.595 ns of an earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; the double-width rule on the clock trunk nets, held through the timing ECO, its repairs and both respins (record eco-open-trunks); `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; change B's specification, review (R20 to R24), patches and script; and the release run itself: one clean-checkout `make signoff` of 3249a77 that signed off all three revisions with every project check passing and built and checked their views, and `signoff run --release` with SIGNOFF PASS on each configuration (record release-1.0).
 
-Open: revision 3 and release 1.1. Revision 3's final settings (run 4) meet the power target with a margin of 3.1 mW (24.44 mW), the skew (0.489 ns at slow), setup and hold, and drop into revision 1's place, but their whole sign-off has not run: DRC, LVS, IR drop, the bench on the netlists, mutants and the rest, the project's other checks on that database, the recording of its figures in runs/signoff.csv and its full views. Run 3, with the same tree and gates but its own pin positions, passed all of sign-off but record (SIGNOFF OPEN) and missed the skew by 7 ps. signoff/pending lists each item with its figure. Release 1.1, one clean-checkout `make signoff` of all four revisions, has not run. Change B is ready and signed off, and waits only for the trigger group's approval. The views check allows the stand-alone SDC 0.1 ps against the project's constraints: in earlier runs the timer read the same scan-mode endpoint of the same database 1 fs apart in one run and 36 fs in another, and the cause was not traced; in the release run the largest difference was 8 fs (record clean-signoff, record release-1.0).
+Open: revision 3 and release 1.1. Revision 3's final settings (run 4) meet the power target with a margin of 3.1 mW (24.44 mW), the skew (0.489 ns at slow), setup and hold, and drop into revision 1's place, but their whole sign-off has not run: DRC, LVS, IR drop, the bench on the netlists, mutants and the rest, the project's other checks on that database, and its full views. Its row in runs/signoff.csv comes from run 4's `signoff run --record --only bench,size,placement,routing,power,slack,exceptions,constrained` (19 figures, the main ones), and signoff/pending is empty, so that the release run of this commit fails on any miss rather than leaving it open. Run 3, with the same tree and gates but its own pin positions, passed all of sign-off but record (SIGNOFF OPEN) and missed the skew by 7 ps. signoff/pending lists each item with its figure. Release 1.1, one clean-checkout `make signoff` of all four revisions, has not run. Change B is ready and signed off, and waits only for the trigger group's approval. The views check allows the stand-alone SDC 0.1 ps against the project's constraints: in earlier runs the timer read the same scan-mode endpoint of the same database 1 fs apart in one run and 36 fs in another, and the cause was not traced; in the release run the largest difference was 8 fs (record clean-signoff, record release-1.0).
 
 Known weaknesses: two mutants survive sign-off's mutant check. An inverted test enable of one of the rotator's bank clock gates changes nothing at the ports in either mode, because the registers behind that gate are read only in a cycle whose valid bit was loaded with them, and that load opens the gate anyway. The project's test-mode clocking check (`make check-testmode`) catches it inside the design, since sign-off's bench may not reach there. A region readback register that reloads every cycle is sampled only when the control side completes a table read, and from the request until then no beat is accepted and neither table's SRAM is read, so it reloads the value that it already holds and no sequence at the ports can tell it apart. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. Sign-off's DRC notes that density was not checked. The kit's maximal deck now runs in every configuration's sign-off. In this work it passed on the release's GDS of revision 2 and of revision 2 with change B (`signoff run --only drc`, 5,440 and 5,414 s on 3 threads) and on revision 3's runs 1 and 3; its run on revision 1's GDS had not finished, so that one stands to the next `make signoff`. `signoff run --release` leaves the extra rules out for a design of over 10,000 cells. Revision 3's clock gates bring a new mutant survivor in sign-off's draw (record revision-3): the chain-half flags without their reset. After a core reset every bank address is cleared, so the extra halves that the first sweep reads hold only empty words and no request changes; the extra reads only lengthen that sweep, within the event budget, and the locked bench does not measure it. Two fallback paths of the trunk holding have not been exercised, since no run needed them: the release of a held trunk net that the router's violation report names, and of one that antenna repair gives a diode.
 
