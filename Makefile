@@ -6,7 +6,11 @@ FLOW_VARIANT ?= base
 NUM_CORES ?= 8
 ORFS_CONFIG ?= flow/config.mk
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own Makefile runs one step at a time: under a parallel parent (make signoff runs two branches
+# with -j 2) it checks a step's .sdc, which only the step's .odb rule writes, before that rule has run, and
+# stops with 'No rule to make target .../2_1_floorplan.sdc'. -j 1 keeps it serial; each step still runs on
+# NUM_CORES threads.
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(ORFS_CONFIG) \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
