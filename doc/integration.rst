@@ -1,7 +1,7 @@
 Coboconk-RRG integration notes
 ==============================
 
-Coboconk-RRG is handed to chip integration as one hard block, ``coboconk_rrg``, 2801.28 x 1878.66 um, with its signal pins on the west, south and east edges and its supply pins on TopMetal1. The outline was fixed at RTL freeze. Behaviour at the ports and registers is given in the interface specification. The block comes in two revisions with the same cells and the same layers through Cont, revision 1 and the metal-only respin, revision 2 (see Hand-off views). Revision 3, a full-mask revision with revision 2's function and lower power, is in preparation (see Revision 3).
+Coboconk-RRG is handed to chip integration as one hard block, ``coboconk_rrg``, 2801.28 x 1878.66 um, with its signal pins on the west, south and east edges and its supply pins on TopMetal1. The outline was fixed at RTL freeze. Behaviour at the ports and registers is given in the interface specification. The block comes in two revisions with the same cells and the same layers through Cont, revision 1 and the metal-only respin, revision 2 (see Hand-off views), and in revision 3, a full-mask revision with revision 2's function and lower power that fits the same place (see Revision 3).
 
 The chip must meet the following at the block's boundary. The sections below give the details.
 
@@ -154,7 +154,54 @@ Test
 Revision 3
 ----------
 
-Revision 3 is a full-mask revision with revision 2's function, built for lower power. It fits the same place on the chip as revision 1: the same die, the same pin names, sides, layers and positions, the same TopMetal1 straps as supply pins, and the same 0.10 ns allowance between the ``clk_core`` and ``clk_ctrl`` ports. ``make rev3-views`` ends with a check that its abstract has revision 1's outline, every pin shape and the supply straps. For the chip, two things change. The workload power at typical falls from 34.41 mW to 24.44 mW in the working build (about 20.4 mA at 1.20 V), and will be given by revision 3's sign-off. The clock tree is new, so the latency from the clock ports to the registers differs from revision 1's, and the chip must take the port timing and the insertion from revision 3's own views. Revision 3 is not signed off yet, and its views are not handed off.
+Revision 3 is a full-mask revision with revision 2's function, built for lower power. It fits the same place on the chip as revision 1: the same die, the same pin names, sides, layers and positions, the same TopMetal1 straps as supply pins, and the same 0.10 ns allowance between the ``clk_core`` and ``clk_ctrl`` ports. ``make rev3-views`` ends with a check that its abstract has revision 1's outline, every pin shape and the supply straps. The port budgets, resets, test pins and supply feed points are those of revision 1. Two things change for the chip, both from the sign-off of the release 1.1 run (record release-1.1):
+
+- Power and supply current. The workload power at typical falls from 34.41 mW to 24.44 mW, that is from about 28.7 mA to 20.4 mA on each of VDD and VSS at 1.20 V. The clock tree's share falls from 16.40 to 10.40 mW, the flip-flops' from 11.24 to 7.25 mW; the SRAMs' 6.05 mW are unchanged.
+- Clock latency. The tree is new, and the mean arrival at the registers from each clock port changes as below. The chip takes the port timing from revision 3's own views, whose SDC and Liberty models hold revision 3's latencies; those of revision 1 do not fit it. The allowance of 0.10 ns between the ``clk_core`` and ``clk_ctrl`` ports stays as it is; inside the block the two clocks' mean arrivals lie 0.045 ns apart at slow, against 0.089 ns in revision 1.
+
+.. list-table:: Mean clock arrival at the registers, from the port (sign-off clocks, functional mode)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - revision 1
+     - revision 3
+   * - ``clk_core``
+     - slow
+     - 1.912 ns
+     - 2.021 ns
+   * - ``clk_core``
+     - typical
+     - 1.236 ns
+     - 1.308 ns
+   * - ``clk_core``
+     - fast
+     - 0.848 ns
+     - 0.902 ns
+   * - ``clk_ctrl``
+     - slow
+     - 1.824 ns
+     - 1.976 ns
+   * - ``clk_ctrl``
+     - typical
+     - 1.123 ns
+     - 1.205 ns
+   * - ``clk_ctrl``
+     - fast
+     - 0.733 ns
+     - 0.775 ns
+   * - ``clk_link``
+     - slow
+     - 0.609 ns
+     - 0.628 ns
+   * - ``clk_link``
+     - typical
+     - 0.393 ns
+     - 0.405 ns
+   * - ``clk_link``
+     - fast
+     - 0.269 ns
+     - 0.277 ns
 
 Hand-off views
 --------------

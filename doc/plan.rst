@@ -579,7 +579,7 @@ The estimate keeps the release's activity on every register clock pin, so it doe
 
 The tree builder is given revision 1's settings. Balanced with ``sg13g2_buf_8`` on its levels, the tree took 1.5 mW less by estimate, but once routed its core skew was 0.759 to 0.791 ns at slow against 0.6 ns, although the estimate had read 0.728 ns. Revision 1's ``sg13g2_buf_16`` levels lose about a third of their estimated skew once routed, and with the leaves sized and the clock gates in the tree routed at 0.607 ns with revision 3's own pin positions and at 0.489 ns with revision 1's, with 2.53 and 2.35 ns of insertion, for 24.3 to 24.4 mW (record revision-3). A clock pin that still sees more than 110 ps at slow first gets a larger driver, where its driver is a clock buffer below the trunk, and only then a buffer of its own, since such a buffer puts the pin about 0.2 ns after its leaf. The clustering diameter stays at revision 1's 60 um. Taken from the sink density, as the 90th percentile over the free-running clock pins of the distance to the seventh nearest pin on the same net, it came to 57 um on revision 3's placement without the gates and to 90 um with them, since the gated flags no longer count as free-running. With the ``sg13g2_buf_8`` levels the 90 um tree read 1 mW less than a 60 um one by estimate, with the same skew (0.845 against 0.858 ns), and it was not tried with revision 1's levels. The control tree's balance chain and the trunk rule are kept.
 
-Revision 3's pins are placed at the floorplan from revision 1's io placement (``flow/pins_rev1.tcl``), since its own io placement moved 147 of the 268 signal pins.
+Revision 3's pins are placed at the floorplan from revision 1's io placement (``flow/pins_rev1.tcl``), since its own io placement moved 147 of the 268 signal pins. With those settings revision 3 signed off in the release 1.1 run at 24.44 mW, with 0.489 ns of core skew and 2.351 ns of insertion at slow, +0.109 ns of setup and +0.048 ns of hold (record release-1.1).
 
 The SRAMs' power is their access energy. Banks write on port B in about 9% of the cycles and the FIFO in about 13%, and each of those writes stores a window or a request that a result uses. The region and constants tables are read once per object and group, and their output registers stay on the SRAM's own clock leaf, which the read path's timing needs, so they are not gated.
 

@@ -306,3 +306,13 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations; DRC and LVS not run
      - 705,255
      - 2026-12-27-revision-3
+   * - make signoff, clean checkout, release 1.1
+     - 5b68039, empty build folder, 8 threads for revision 1, 7 for revision 3, 4 for each respin
+     - every revision from the RTL: revision 1 and revision 3 each through its flow, timing ECO and repairs; SIGNOFF PASS for revisions 1, 2, 2 with change B and 3, with record compared and the maximal DRC deck; every project check passed; views of all four built and checked, revision 3's LEF equal to revision 1's in outline, pins and straps; signoff run --release SIGNOFF PASS on each configuration; revision 3 at 24.44 mW
+     - +0.083 (revisions 1 and 2), +0.109 (revision 3), sign-off
+     - 0
+     - +0.097 and +0.048, sign-off
+     - none
+     - 0 router violations, no open, DRC (862 rules) and LVS clean, XORs through Cont empty
+     - 732,259 and 705,255
+     - 2026-12-27-release-1.1

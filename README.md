@@ -2,52 +2,45 @@
 
 Coboconk-RRG is the region request generator of a collider timing-layer trigger ASIC. It takes trigger objects on a 64-bit valid/ready stream, looks up the detector modules that each object's position bin covers, computes a time window for every module in eight window lanes, and merges the windows into eight two-port window banks. An end-of-event marker starts a sweep of the banks in readout-chain order, and the requests go through a dual-clock FIFO to the readout-request link. The block is one flat level, `coboconk_rrg`, in IHP SG13G2 at 117.5 MHz, with 14 SRAMs and about 43,000 placed cells.
 
-![routed layout of revision 1 in the release run](runs/2026-12-26-release-1.0.png)
+![routed layout of revision 3 in the release 1.1 run](runs/2026-12-27-release-1.1.png)
 
-**Release 1.0** is commit 3249a77 (tag `release-1.0`). One `make signoff` from a clean checkout of that commit with an empty build folder rebuilt every revision from the RTL and exited with status 0 in 2 hours 48 minutes on 8 threads (record release-1.0 in runs/): revision 1 (the base), revision 2 (the metal-only respin with change A) and revision 2 with change B each gave SIGNOFF PASS under its own configuration (31, 32 and 32 checks passed) with `record` compared against runs/signoff.csv, every project check passed, the layer XORs through Cont of both respins against revision 1 are empty, and the hand-off views of all three were built and checked. `signoff run --release` then gave SIGNOFF PASS on each of the three configurations, with nothing left unrun. Change B awaits the trigger group's approval; its revision is signed off and handed off beside revision 2 without it. Later commits change documents only.
+**Release 1.1** is the clean-checkout `make signoff` of commit 5b68039 (tag `release-1.1` on the commit that records it; later commits change documents only). From an empty build folder it rebuilt every revision from the RTL in 3 hours 6 minutes on the 15-core machine, with 8 threads for revision 1, 7 for revision 3 and 4 for each respin (record release-1.1 in runs/): revision 1 (the base), revision 2 (the metal-only respin with change A), revision 2 with change B and revision 3 (the full-mask revision for power) each gave SIGNOFF PASS under its own configuration (31, 32, 32 and 31 checks passed) with `record` compared against runs/signoff.csv and the kit's maximal DRC deck (862 rules, no marker), every project check passed, the layer XORs through Cont of both respins against revision 1 are empty, and the hand-off views of all four were built and checked. `signoff run --release` then gave SIGNOFF PASS on each of the four configurations, with nothing left unrun. Every routed database of the run is the same file as that of the run which recorded its row in runs/signoff.csv.
 
-**Revision 3**, the full-mask revision for release 1.1, is in progress and is not signed off. It takes revision 2's function (change A) with 38 clock gates added in the RTL (`eco/rev3_clock_gates.patch`) and a clock tree built for power, and must drop into revision 1's place on the chip with workload power of at most 27.5 mW (`signoff/coboconk_rrg_rev3.limits.toml`). The table after the release table gives its runs in the working build, not a release run (record revision-3). Release 1.1 has not been made. The released revisions are unchanged, and every configuration now runs the kit's maximal DRC deck.
+**Revision 3** takes revision 2's function (change A) with 38 clock gates added in the RTL (`eco/rev3_clock_gates.patch`) and a clock tree built for power, and drops into revision 1's place on the chip: the same die, pins and supply straps (its LEF is checked against revision 1's). Its workload power at typical is 24.44 mW against 34.41 mW for revision 1 (-29%; the target is at most 27.5 mW, `signoff/coboconk_rrg_rev3.limits.toml`). Change B stays a metal-only option on revision 2 and awaits the trigger group's approval; it is signed off and handed off beside revision 2 without it.
+
+**Release 1.0** was the clean-checkout `make signoff` of commit 3249a77 (record release-1.0), which signed off revisions 1, 2 and 2 with change B with the kit's smaller deck. Release 1.1 rebuilt those three with the same settings; their databases and figures are unchanged.
 
 ## Targets and results
 
-Figures come from the release run, the clean-checkout `make signoff` of commit 3249a77 (record release-1.0), unless the source says otherwise. Its timing ECO at 8 threads wrote the same database byte for byte as the 3-thread working-copy run that recorded runs/signoff.csv. Clock-tree figures use sign-off's extracted parasitics. Both respins keep every cell and every layer through Cont of revision 1, so only their timing, power and spare use can differ.
+Figures come from the release 1.1 run, the clean-checkout `make signoff` of commit 5b68039 (record release-1.1), unless the source says otherwise. Revision 1's figures there equal release 1.0's, since its databases are the same files. Clock-tree figures use sign-off's extracted parasitics. Both respins keep every cell and every layer through Cont of revision 1, so only their timing, power and spare use can differ. Revision 3 is a new mask set with its own synthesis, placement and tree.
 
-| target | required | revision 1 | revision 2 | revision 2 with change B | source |
-|---|---|---|---|---|---|
-| object interval | at most 8 cycles | 8 | 8 | 8 | bench, workload run |
-| object to last window write | at most 19 cycles | 19 | 19 | 19 | bench, latency monitor |
-| marker to first request in the FIFO | at most 7 cycles | 6 | 6 | 6 | bench, latency monitor |
-| event at 400 kHz | at most 293 cycles | 280 | 280 | 280 | bench, latency monitor |
-| setup at slow, 5% OCV, extracted | met | +0.083 ns | +0.083 ns | +0.083 ns | sign-off |
-| hold at slow and fast, extracted | met | +0.097 ns | +0.097 ns | +0.097 ns | sign-off |
-| clock skew per domain | at most 0.6 ns | clk_core 0.459 ns, clk_ctrl 0.245, clk_link 0.239 at slow; 0.278, 0.140, 0.128 at fast | same tree | same tree | check-clocktree with sign-off's SPEF |
-| core insertion delay | at most 3.0 ns | 2.253 ns at slow, 1.075 ns at fast | same tree | same tree | check-clocktree with sign-off's SPEF |
-| clock-pin slew | at most 150 ps at typical | 68 ps | 68 ps | 68 ps | sign-off clocks |
-| slew, capacitance, fanout | within the kit's limits | pass | pass | pass | sign-off electrical |
-| static IR drop | at most 3% per rail | 0.16% (1.87 mV) | 0.16% | 0.16% | sign-off ir |
-| starting utilization | 52% | 51.8% at the floorplan | same | same | check-floorplan |
-| outline | about 1.5:1, rectangular | 1.491:1, 2801.28 x 1878.66 um die (5.263 mm2) | same | same | check-floorplan, sign-off goals |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation, no open | no router violation, no open | no router violation, no open | sign-off routing |
-| power grid | Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape | same | same | check-topmetal2 |
-| spare cells | 2% of cell area, within 150 um, gates and scan flops on the clock tree and in the chains | 2.11% of the routed cell area, 139.7 um worst distance, 77 flops (65 core, 8 control, 4 link) in chains of their own clock | one gate used | nine used | check-spares on the ECO's database |
-| scan | every flop in a chain, shift simulated | 8 chains, 5,278 flops, all shift clean | same cells | same cells | check-scanshift on the ECO's database |
-| power in the workload | reported | 34.41 mW | 34.41 mW | 34.41 mW | sign-off power |
-| LVS | clean | pass | pass | pass | sign-off lvs |
-| DRC | clean, no waiver | pass | pass | pass | sign-off drc |
-| metal-only respin | at most 30 spare gates, no cell added, moved or resized, empty XOR through Cont | | 1 spare gate (`spare_50_5`), XOR empty, frozen cells | 9 spare cells (one flop, eight gates), XOR against revision 1 empty, frozen cells | respin-gates, respin-xor, sign-off frozen and goals |
+| target | required | revision 1 | revision 2 | revision 2 with change B | revision 3 | source |
+|---|---|---|---|---|---|---|
+| object interval | at most 8 cycles | 8 | 8 | 8 | 8 | bench, workload run |
+| object to last window write | at most 19 cycles | 19 | 19 | 19 | 19 | bench, latency monitor |
+| marker to first request in the FIFO | at most 7 cycles | 6 | 6 | 6 | 6 | bench, latency monitor |
+| event at 400 kHz | at most 293 cycles | 280 | 280 | 280 | 280 | bench, latency monitor |
+| setup at slow, 5% OCV, extracted | met | +0.083 ns | +0.083 ns | +0.083 ns | +0.109 ns | sign-off |
+| hold at slow and fast, extracted | met | +0.097 ns | +0.097 ns | +0.097 ns | +0.048 ns | sign-off |
+| clock skew per domain | at most 0.6 ns | clk_core 0.459 ns, clk_ctrl 0.245, clk_link 0.239 at slow; 0.278, 0.140, 0.128 at fast | same tree | same tree | clk_core 0.489 ns, clk_ctrl 0.260, clk_link 0.207 at slow; 0.250, 0.115, 0.105 at fast | check-clocktree with sign-off's SPEF |
+| core insertion delay | at most 3.0 ns | 2.253 ns at slow, 1.075 ns at fast | same tree | same tree | 2.351 ns at slow, 1.085 ns at fast | check-clocktree with sign-off's SPEF |
+| clock-pin slew | at most 150 ps at typical | 68 ps | 68 ps | 68 ps | 78 ps | sign-off clocks |
+| slew, capacitance, fanout | within the kit's limits | pass | pass | pass | pass | sign-off electrical |
+| static IR drop | at most 3% per rail | 0.16% (1.87 mV) | 0.16% | 0.16% | 0.16% (1.89 mV) | sign-off ir |
+| starting utilization | 52% | 51.8% at the floorplan | same | same | 51.9% at the floorplan | check-floorplan |
+| outline | about 1.5:1, rectangular | 1.491:1, 2801.28 x 1878.66 um die (5.263 mm2) | same | same | same die | check-floorplan, sign-off goals |
+| drop-in | revision 3 in revision 1's place | | | | outline, all 268 signal pin shapes and all 222 supply strap shapes of revision 1's LEF | check-lef on the views |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation, no open | no router violation, no open | no router violation, no open | no router violation | sign-off routing |
+| power grid | Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape | same | same | no TopMetal2 shape | check-topmetal2 |
+| spare cells | 2% of cell area, within 150 um, gates and scan flops on the clock tree and in the chains | 2.11% of the routed cell area, 139.7 um worst distance, 77 flops (65 core, 8 control, 4 link) in chains of their own clock | one gate used | nine used | 2.06%, 140.4 um, 73 flops (61 core, 7 control, 5 link) in chains of their own clock | check-spares on the ECO's database |
+| scan | every flop in a chain, shift simulated | 8 chains, 5,278 flops, all shift clean | same cells | same cells | 8 chains, 5,274 flops, all shift clean | check-scanshift on the ECO's database |
+| test mode | every clock gate open in test mode | 45 gates | not run on the respins, which add no gate | not run | 83 gates | check-testmode |
+| power in the workload | reported; revision 3 at most 27.5 mW | 34.41 mW | 34.41 mW | 34.41 mW | 24.44 mW | sign-off power |
+| LVS | clean | pass | pass | pass | pass | sign-off lvs |
+| DRC | clean, no waiver | pass, maximal deck (862 rules) | pass, maximal deck | pass, maximal deck | pass, maximal deck | sign-off drc |
+| metal-only respin | at most 30 spare gates, no cell added, moved or resized, empty XOR through Cont | | 1 spare gate (`spare_50_5`), XOR empty, frozen cells | 9 spare cells (one flop, eight gates), XOR against revision 1 empty, frozen cells | a full mask set | respin-gates, respin-xor, sign-off frozen and goals |
 
-Revision 3 is not in the table above, because it has no release run. In the working build, run 3 of record revision-3 (commit 5ea41f7's settings, but with the pins of its own io placement) and run 4 (commit 5ea41f7's settings, pins at revision 1's positions, through its timing ECO and a partial sign-off) gave the following under `signoff/coboconk_rrg_rev3.toml` and the project's checks, with sign-off's parasitics:
-
-| target | required | revision 3, run 3 | revision 3, run 4 |
-|---|---|---|---|
-| power in the workload | at most 27.5 mW | 24.31 mW (34.41 in release 1.0): clock tree 10.3 mW, flip-flops 7.25, SRAMs 6.05 | 24.44 mW: clock tree 10.4 mW, flip-flops 7.25, SRAMs 6.05 |
-| setup and hold | met | +0.159 ns setup, +0.010 ns hold, both modes at every corner (sign-off) | +0.109 ns setup, +0.048 ns hold, both modes at every corner (sign-off slack) |
-| clock skew per domain | at most 0.6 ns | clk_core 0.607 ns at slow (missed by 7 ps) and 0.337 ns at fast; clk_ctrl 0.256, clk_link 0.192 | clk_core 0.489 ns at slow, 0.250 ns at fast; clk_ctrl 0.260 and 0.115, clk_link 0.207 and 0.105 |
-| core insertion delay | at most 3.0 ns | 2.533 ns at slow, 1.208 ns at fast | 2.351 ns at slow, 1.085 ns at fast |
-| spare cells | 2% of the routed cell area | 2.05%, 139.8 um worst distance, 73 flops | 2.06%, 140.4 um worst distance |
-| latency and throughput | as for revision 1 | 8, 19, 6 and 280 cycles | the same RTL |
-| drop-in | revision 1's outline, pins and straps | not met: its io placement moved 147 pins | met: its LEF has revision 1's outline, all 268 signal pin shapes and all 222 supply strap shapes (check-lef) |
-| DRC with the maximal deck, LVS | clean | both clean (sign-off: SIGNOFF OPEN, 30 passed, only record open) | not run; sign-off ran only slack, clocks and power (all passed) |
+Revision 3 against revision 1 (record release-1.1, power groups from `make power-breakdown`): the clock network falls from 16.40 to 10.40 mW, as 1,008 leaves became `sg13g2_buf_4` and 114 `sg13g2_buf_8` where revision 1 had 1,315 `sg13g2_buf_16`, and the flip-flops from 11.24 to 7.25 mW behind the 38 new clock gates; the SRAMs stay at 6.05 mW. Delay cells and hold buffers: 1,863 against 1,858. The tree's clock latency at the ports changes (see the integration notes, section Revision 3). Records revision-3 and tree-power give the four routed runs and the tree experiments that led there.
 
 Cell count: the size check counts 26,236 logic cells without buffers and ties at LANES = 8, the largest accepted value and the one nearest the specification's estimate of about 31,000 cells. The locked limit `cells = 62000` is a ceiling at twice that estimate, because synthesis settings alone move the count by about half, and the design is well inside it.
 
@@ -59,9 +52,11 @@ Closed: the interface specification, the plan and its review table (R1 to R26, R
 
 Closed for release 1.0: the spare share, sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.459 ns at slow against the 0.595 ns of an earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; the double-width rule on the clock trunk nets, held through the timing ECO, its repairs and both respins (record eco-open-trunks); `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; change B's specification, review (R20 to R24), patches and script; and the release run itself: one clean-checkout `make signoff` of 3249a77 that signed off all three revisions with every project check passing and built and checked their views, and `signoff run --release` with SIGNOFF PASS on each configuration (record release-1.0).
 
-Open: revision 3 and release 1.1. Revision 3's final settings (run 4) meet the power target with a margin of 3.1 mW (24.44 mW), the skew (0.489 ns at slow), setup and hold, and drop into revision 1's place, but their whole sign-off has not run: DRC, LVS, IR drop, the bench on the netlists, mutants and the rest, the project's other checks on that database, and its full views. Its row in runs/signoff.csv comes from run 4's `signoff run --record --only bench,size,placement,routing,power,slack,exceptions,constrained` (19 figures, the main ones), and signoff/pending is empty, so that the release run of this commit fails on any miss rather than leaving it open. Run 3, with the same tree and gates but its own pin positions, passed all of sign-off but record (SIGNOFF OPEN) and missed the skew by 7 ps. signoff/pending lists each item with its figure. Release 1.1, one clean-checkout `make signoff` of all four revisions, has not run. Change B is ready and signed off, and waits only for the trigger group's approval. The views check allows the stand-alone SDC 0.1 ps against the project's constraints: in earlier runs the timer read the same scan-mode endpoint of the same database 1 fs apart in one run and 36 fs in another, and the cause was not traced; in the release run the largest difference was 8 fs (record clean-signoff, record release-1.0).
+Closed for release 1.1: revision 3, signed off in the release run at every target, 24.44 mW included, with its own configuration (`signoff/coboconk_rrg_rev3.toml`), its views and the drop-in check of its LEF against revision 1's, which fails on a moved pin; the workload power breakdown by tree level and buffer size, clock gate, unit and SRAM port (runs/2026-12-27-power-breakdown.rst for revision 1, runs/2026-12-27-power-breakdown-rev3.rst for revision 3); the reasons for `ABC_AREA = 1` and `GPL_TIMING_DRIVEN = 0`, written beside them in flow/config_rev3.mk; the kit's maximal DRC deck in every configuration's sign-off, with no marker on any of the four GDS; and the release run itself (record release-1.1). signoff/pending is empty.
 
-Known weaknesses: two mutants survive sign-off's mutant check. An inverted test enable of one of the rotator's bank clock gates changes nothing at the ports in either mode, because the registers behind that gate are read only in a cycle whose valid bit was loaded with them, and that load opens the gate anyway. The project's test-mode clocking check (`make check-testmode`) catches it inside the design, since sign-off's bench may not reach there. A region readback register that reloads every cycle is sampled only when the control side completes a table read, and from the request until then no beat is accepted and neither table's SRAM is read, so it reloads the value that it already holds and no sequence at the ports can tell it apart. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. Sign-off's DRC notes that density was not checked. The kit's maximal deck now runs in every configuration's sign-off. In this work it passed on the release's GDS of revision 2 and of revision 2 with change B (`signoff run --only drc`, 5,440 and 5,414 s on 3 threads) and on revision 3's runs 1 and 3; its run on revision 1's GDS had not finished, so that one stands to the next `make signoff`. `signoff run --release` leaves the extra rules out for a design of over 10,000 cells. Revision 3's clock gates bring a new mutant survivor in sign-off's draw (record revision-3): the chain-half flags without their reset. After a core reset every bank address is cleared, so the extra halves that the first sweep reads hold only empty words and no request changes; the extra reads only lengthen that sweep, within the event budget, and the locked bench does not measure it. Two fallback paths of the trunk holding have not been exercised, since no run needed them: the release of a held trunk net that the router's violation report names, and of one that antenna repair gives a diode.
+Open: change B is ready and signed off, and waits only for the trigger group's approval. The views check allows the stand-alone SDC 0.1 ps against the project's constraints: in earlier runs the timer read the same scan-mode endpoint of the same database 1 fs apart in one run and 36 fs in another, and the cause was not traced; in the release 1.1 run the largest difference was 8 fs (record clean-signoff, record release-1.1). Revision 3's row in runs/signoff.csv was written by a partial sign-off of run 4 (`--record --only bench,size,placement,routing,power,slack,exceptions,constrained`, the checks that give the 19 recorded figures); the release run's whole sign-off of the same database then matched all 21 items of `record`. The exit status of the release run's `make signoff` was not captured, since it ran detached; its log has no make error line (record release-1.1).
+
+Known weaknesses: two mutants survive sign-off's mutant check. An inverted test enable of one of the rotator's bank clock gates changes nothing at the ports in either mode, because the registers behind that gate are read only in a cycle whose valid bit was loaded with them, and that load opens the gate anyway. The project's test-mode clocking check (`make check-testmode`) catches it inside the design, since sign-off's bench may not reach there. A region readback register that reloads every cycle is sampled only when the control side completes a table read, and from the request until then no beat is accepted and neither table's SRAM is read, so it reloads the value that it already holds and no sequence at the ports can tell it apart. The scan shift simulation has no delays, so shift hold is left to static timing in the scan mode. Sign-off's DRC notes that density was not checked. The kit's maximal deck runs in every configuration's sign-off of `make signoff`, while `signoff run --release` leaves its extra rules out for a design of over 10,000 cells (590 of the 862 rules ran there). Revision 3's clock gates bring a new mutant survivor in sign-off's draw (record revision-3): the chain-half flags without their reset. After a core reset every bank address is cleared, so the extra halves that the first sweep reads hold only empty words and no request changes; the extra reads only lengthen that sweep, within the event budget, and the locked bench does not measure it. Two fallback paths of the trunk holding have not been exercised, since no run needed them: the release of a held trunk net that the router's violation report names, and of one that antenna repair gives a diode.
 
 ## Building and testing
 
@@ -83,7 +78,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make rev3-function`, `make rev3-rtl-checks` | revision 3's bench, coverage and mutants, and its four-state and test-mode checks (83 clock gates), as CI runs them |
 | `make power-breakdown`, `make power-estimate` | the workload power by clock-tree level and size, clock gate, unit and SRAM port from a sign-off run's power check, and the same breakdown by estimate for an unrouted database (POWER_ODB) |
 
-CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit 0fd9f2c it passed its five steps, revision 3's function and RTL checks among them, in about 10 minutes with an empty HOME. `make signoff` runs outside CI, and in its present form, with revision 3 and the maximal deck, it has not yet run from a clean checkout. On 8 threads, the release run (the clean-checkout `make signoff` of 3249a77) took 2 hours 48 minutes: the flow 47 minutes (detailed routing 31 minutes), the timing ECO and repairs 24 minutes, the sign-off of revision 1 14 minutes beside the respin of revision 2 and its sign-off (36 minutes), then revision 2 with change B (36 minutes) and the views of all three (25 minutes). The clean run of ce84836 on a more loaded machine took 4 hours 10 minutes for the same steps.
+CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit 0fd9f2c it passed its five steps, revision 3's function and RTL checks among them, in about 10 minutes with an empty HOME. `make signoff` runs outside CI. The release 1.1 run (the clean-checkout `make signoff NUM_CORES=8 REV3_CORES=7 RESPIN_CORES=4` of 5b68039) took 3 hours 6 minutes on 15 cores: the flows of revisions 1 and 3 side by side in 55 minutes, their timing ECOs in 24 and 28 minutes, their sign-offs in 49 minutes each (the maximal deck about 2,900 s of it) beside the respins of revision 2 and of revision 2 with change B and their sign-offs (71 minutes each, two at a time), then the views of all four and the LEF check (20 minutes). Beside it, `signoff run --release -j 3` on each configuration took 25 to 28 minutes.
 
 ## Layout of the repository
 
