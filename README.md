@@ -4,9 +4,9 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 ![routed layout of revision 3 in the release 1.1 run](runs/2026-12-27-release-1.1.png)
 
-**Release 1.1** is the clean-checkout `make signoff` of commit 5b68039 (tag `release-1.1` on the commit that records it; later commits change documents only). From an empty build folder it rebuilt every revision from the RTL in 3 hours 6 minutes on the 15-core machine, with 8 threads for revision 1, 7 for revision 3 and 4 for each respin (record release-1.1 in runs/): revision 1 (the base), revision 2 (the metal-only respin with change A), revision 2 with change B and revision 3 (the full-mask revision for power) each gave SIGNOFF PASS under its own configuration (31, 32, 32 and 31 checks passed) with `record` compared against runs/signoff.csv and the kit's maximal DRC deck (862 rules, no marker), every project check passed, the layer XORs through Cont of both respins against revision 1 are empty, and the hand-off views of all four were built and checked. `signoff run --release` then gave SIGNOFF PASS on each of the four configurations, with nothing left unrun. Every routed database of the run is the same file as that of the run which recorded its row in runs/signoff.csv.
+**Release 1.1** is the clean-checkout `make signoff` of commit 5b68039 (tag `release-1.1`, on the commit that adds its record and the CI run under Building and testing; later commits change documents only). From an empty build folder it rebuilt every revision from the RTL in 3 hours 6 minutes on the 15-core machine, with 8 threads for revision 1, 7 for revision 3 and 4 for each respin (record release-1.1 in runs/): revision 1 (the base), revision 2 (the metal-only respin with change A), revision 2 with change B and revision 3 (the full-mask revision for power) each gave SIGNOFF PASS under its own configuration (31, 32, 32 and 31 checks passed) with `record` compared against runs/signoff.csv and the kit's maximal DRC deck (862 rules, no marker), every project check passed, the layer XORs through Cont of both respins against revision 1 are empty, and the hand-off views of all four were built and checked. `signoff run --release` then gave SIGNOFF PASS on each of the four configurations, with nothing left unrun. Every routed database of the run is the same file as that of the run which recorded its row in runs/signoff.csv.
 
-**Revision 3** takes revision 2's function (change A) with 38 clock gates added in the RTL (`eco/rev3_clock_gates.patch`) and a clock tree built for power, and drops into revision 1's place on the chip: the same die, pins and supply straps (its LEF is checked against revision 1's). Its workload power at typical is 24.44 mW against 34.41 mW for revision 1 (-29%; the target is at most 27.5 mW, `signoff/coboconk_rrg_rev3.limits.toml`). Change B stays a metal-only option on revision 2 and awaits the trigger group's approval; it is signed off and handed off beside revision 2 without it.
+**Revision 3** takes revision 2's function (change A) with 38 clock gates added in the RTL (`eco/rev3_clock_gates.patch`) and a clock tree built for power, and drops into revision 1's place on the chip: the same die, pins and supply straps (its LEF is checked against revision 1's). Its workload power at typical is 24.44 mW against 34.41 mW for revision 1 (-29%; the target is at most 27.5 mW, `signoff/coboconk_rrg_rev3.limits.toml`). Change B is not in revision 3: it stays a metal-only option while it awaits the trigger group's approval, signed off and handed off as revision 2 with change B, and for revision 3 left to its spares (its spare map lists them; change B has not been built on them).
 
 **Release 1.0** was the clean-checkout `make signoff` of commit 3249a77 (record release-1.0), which signed off revisions 1, 2 and 2 with change B with the kit's smaller deck. Release 1.1 rebuilt those three with the same settings; their databases and figures are unchanged.
 
@@ -78,7 +78,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make rev3-function`, `make rev3-rtl-checks` | revision 3's bench, coverage and mutants, and its four-state and test-mode checks (83 clock gates), as CI runs them |
 | `make power-breakdown`, `make power-estimate` | the workload power by clock-tree level and size, clock gate, unit and SRAM port from a sign-off run's power check, and the same breakdown by estimate for an unrouted database (POWER_ODB) |
 
-CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit 5d13759, the commit of release 1.1's record, it passed its five steps, revision 3's function and RTL checks among them, in about 12 minutes with an empty HOME in a fresh clone. `make signoff` runs outside CI. The release 1.1 run (the clean-checkout `make signoff NUM_CORES=8 REV3_CORES=7 RESPIN_CORES=4` of 5b68039) took 3 hours 6 minutes on 15 cores: the flows of revisions 1 and 3 side by side in 55 minutes, their timing ECOs in 24 and 28 minutes, their sign-offs in 49 minutes each (the maximal deck about 2,900 s of it) beside the respins of revision 2 and of revision 2 with change B and their sign-offs (71 minutes each, two at a time), then the views of all four and the LEF check (20 minutes). Beside it, `signoff run --release -j 3` on each configuration took 25 to 28 minutes.
+CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit 5d13759, the commit of release 1.1's record, it passed its five steps, revision 3's function and RTL checks among them, in about 10 minutes with an empty HOME in a fresh clone. `make signoff` runs outside CI. The release 1.1 run (the clean-checkout `make signoff NUM_CORES=8 REV3_CORES=7 RESPIN_CORES=4` of 5b68039) took 3 hours 6 minutes on 15 cores: the flows of revisions 1 and 3 side by side in 55 minutes, their timing ECOs in 24 and 28 minutes, their sign-offs in 49 minutes each (the maximal deck about 2,900 s of it) beside the respins of revision 2 and of revision 2 with change B and their sign-offs (71 minutes each, two at a time), then the views of all four and the LEF check (20 minutes). Beside it, `signoff run --release -j 3` on each configuration took 25 to 28 minutes.
 
 ## Layout of the repository
 
