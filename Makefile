@@ -235,9 +235,53 @@ tree-report:
 
 .PHONY: globalroute tree-report
 
+# One target of the flow's own Makefile, such as 3_3_place_gp
+orfs-target:
+	$(ORFS) $(ORFS_TARGET)
+
+.PHONY: orfs-target
+
 # Revision 3, a full-mask revision
 include flow/revision3.mk
+
+# Revision 4, the 125 MHz speed grade
+include flow/revision4.mk
 
 # Metal-only respin
 include eco/respin.mk
 include eco/respin_checks.mk
+
+# Global-route estimate against extraction of one run (FLOW_VARIANT, whose routed database and global-route
+# database it reads, with COMPARE_SPEF the slow extraction of the routed database): the worst endpoints of
+# the extraction timed by both, path by path and arc by arc (scripts/grt_compare.py writes the table)
+COMPARE_SPEF ?=
+COMPARE_COUNT ?= 300
+COMPARE_DIR ?= build/compare/$(FLOW_VARIANT)
+grt-compare:
+	mkdir -p $(COMPARE_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_compare.tcl RUN_LOG_NAME_STEM=grt_compare_extract \
+	  COMPARE_MODE=extract COMPARE_SPEF=$(abspath $(COMPARE_SPEF)) COMPARE_COUNT=$(COMPARE_COUNT) \
+	  COMPARE_OUT=$(abspath $(COMPARE_DIR))/extract
+	tail -n +2 $(COMPARE_DIR)/extract.paths.tsv | cut -f1 > $(COMPARE_DIR)/endpoints.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_compare.tcl RUN_LOG_NAME_STEM=grt_compare_estimate \
+	  COMPARE_MODE=estimate COMPARE_COUNT=$(COMPARE_COUNT) COMPARE_ENDPOINTS=$(abspath $(COMPARE_DIR))/endpoints.txt \
+	  COMPARE_OUT=$(abspath $(COMPARE_DIR))/estimate
+	python3 scripts/grt_compare.py $(COMPARE_DIR)/estimate $(COMPARE_DIR)/extract > $(COMPARE_DIR)/compare.rst
+
+.PHONY: grt-compare
+
+# Setup endpoints of a routed database under a functional SDC at slow with a SPEF, one line each
+# (scripts/speed_paths.tcl), grouped by the logic that they cross (scripts/speed_groups.py)
+SPEED_ODB ?= $(REV3_ECO_RESULTS)/6_final.odb
+SPEED_SPEF ?= $(REV3_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+SPEED_SDC ?= constraints/coboconk_rrg_rev4_func.sdc
+SPEED_SLACK ?= 0.0
+SPEED_OUT ?= build/paths/speed
+SPEED_TITLE ?= Setup endpoints at slow
+speed-paths:
+	mkdir -p $(dir $(SPEED_OUT))
+	ODB=$(SPEED_ODB) SPEF=$(SPEED_SPEF) SDC=$(SPEED_SDC) SLACK_MAX=$(SPEED_SLACK) OUT=$(SPEED_OUT).tsv \
+	  openroad -exit -no_init -threads 8 scripts/speed_paths.tcl
+	python3 scripts/speed_groups.py $(SPEED_OUT).tsv "$(SPEED_TITLE)" > $(SPEED_OUT).rst
+
+.PHONY: speed-paths

@@ -22,6 +22,24 @@ proc ::corner_rc { {clock_layers {}} } {
       $command -corner $corner {*}$arguments
       incr count
     }
+    # Values fitted to sign-off's extraction, where the revision's settings name them (RC_FITTED), replace
+    # the scaled platform values of the routing layers, their vias and the placement estimate
+    if { [info exists ::env(RC_FITTED)] && $::env(RC_FITTED) != "" } {
+      set fitted 0
+      set f [open $::env(RC_FITTED)]
+      foreach line [split [read $f] "\n"] {
+        if { [regexp {^\s*(set_layer_rc|set_wire_rc)\s+-corner\s+(\S+)\s+(.*)$} $line -> command name arguments] \
+          && $name == $corner } {
+          $command -corner $corner {*}$arguments
+          incr fitted
+        }
+      }
+      close $f
+      if { $fitted == 0 } {
+        error "corner_rc: no fitted value for the $corner corner in $::env(RC_FITTED)"
+      }
+      puts "corner_rc: $fitted fitted settings at $corner from [file tail $::env(RC_FITTED)]"
+    }
     # A clock estimate from the routing layers follows the scaled layer values
     if { $clock_layers != {} } {
       set_wire_rc -clock -layers $clock_layers -corner $corner

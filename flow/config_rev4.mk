@@ -1,0 +1,31 @@
+# Coboconk-RRG revision 4, the 125 MHz speed grade: revision 3's function and floorplan on a new mask set,
+# closed at an 8.0 ns core clock. Revision 3's settings hold except where they are set again below.
+
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config_rev3.mk
+
+# Sources: revision 3's RTL with revision 4's patches, from the copy that make rev4-rtl writes
+REV4_DESIGN ?= $(PROJECT_DIR)/build/rev4/design.json
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REV4_DESIGN)))
+
+# Constraints of the 125 MHz grade (scripts/speed_grade_sdc.py writes them from revision 1's)
+export FUNC_SDC = $(PROJECT_DIR)/constraints/coboconk_rrg_rev4_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8000
+
+# Wire estimates fitted to sign-off's extraction (flow/rc_fitted.tcl, make rc-fit)
+# On revision 3's run the global route's estimate read +0.708 ns at the endpoint where the routed
+# database, extracted, read -0.571 ns. The platform's layer values put 0.096 fF/um on Metal5 at slow
+# where sign-off extracts 0.169, and 2.5 and 1.5 ohm/um on Metal2 and Metal3 where it extracts 0.44, so
+# the repairs before routing left small drivers on long Metal5 wires (run record revision-4).
+export RC_FITTED = $(FLOW_DIR)/rc_fitted.tcl
+
+# Synthesis and placement judged at 8.0 ns on revision 4's RTL after the placement stage's repairs, by
+# placement estimate at slow (make rev4-place-compare; before those repairs the unbuffered nets leave no
+# figure to judge):
+# - ABC_AREA = 0: 33,473 cells and 618,861 um2 with -0.022 ns of setup. ABC_AREA = 1, revision 3's
+#   setting, gave 38,228 cells and 619,549 um2 with -0.032 ns: the same slack and area with 4,755 more
+#   cells to route and leak. Revision 3's comparison at 8.51 ns had read -0.354 ns for ABC_AREA = 0; at
+#   8.0 ns, with the mapping's target at 8.0 ns too (ABC_CLOCK_PERIOD_IN_PS), the two are level.
+# - GPL_TIMING_DRIVEN = 0: timing-driven global placement gave -0.056 ns and 617,676 um2, and took 3.3
+#   minutes against 2.2 (run record revision-4).
+export ABC_AREA = 0
+export GPL_TIMING_DRIVEN = 0

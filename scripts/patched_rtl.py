@@ -1,0 +1,40 @@
+"""A revision's RTL and bench: copies of the named files with the patches applied, and a design.json that
+names the copies. A file is replaced only when its content changes, so that the flow does not synthesise
+again for a new date alone. Any patch that does not apply stops the script.
+
+    python3 scripts/patched_rtl.py BUILD "FILE FILE ..." PATCH PATCH ...
+"""
+
+import filecmp
+import json
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+
+build, files, patches = sys.argv[1], sys.argv[2].split(), sys.argv[3:]
+os.makedirs(build, exist_ok=True)
+new = tempfile.mkdtemp(prefix="new.", dir=build)
+try:
+    for name in files:
+        os.makedirs(os.path.join(new, os.path.dirname(name)), exist_ok=True)
+        shutil.copyfile(name, os.path.join(new, name))
+    for patch in patches:
+        with open(patch) as stream:
+            if subprocess.run(["patch", "-s", "-p1", "-d", new], stdin=stream).returncode != 0:
+                sys.exit(f"patched_rtl: {patch} does not apply")
+    design = json.load(open("design.json"))
+    patched = {name: os.path.join(build, name) for name in files}
+    design["files"] = [patched.get(name, name) for name in design["files"]]
+    design["bench"]["files"] = [patched.get(name, name) for name in design["bench"]["files"]]
+    with open(os.path.join(new, "design.json"), "w") as stream:
+        json.dump(design, stream, indent=2)
+    for name in files + ["design.json"]:
+        target = os.path.join(build, name)
+        if not os.path.exists(target) or not filecmp.cmp(os.path.join(new, name), target, shallow=False):
+            os.makedirs(os.path.dirname(target) or ".", exist_ok=True)
+            shutil.copyfile(os.path.join(new, name), target + ".new")
+            os.replace(target + ".new", target)
+finally:
+    shutil.rmtree(new)
