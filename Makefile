@@ -285,3 +285,12 @@ speed-paths:
 	python3 scripts/speed_groups.py $(SPEED_OUT).tsv "$(SPEED_TITLE)" > $(SPEED_OUT).rst
 
 .PHONY: speed-paths
+
+# Delay cells and hold buffers by clock pair and by kind (scan shift, SRAM input, functional), with the
+# slack between the related clocks, of REPORT_ODB with SPEF_SLOW and SPEF_FAST if given
+HOLD_ODB ?= $(RESULTS)/6_final.odb
+hold-kinds:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_pairs.tcl RUN_LOG_NAME_STEM=$(basename $(notdir $(HOLD_ODB)))_hold_kinds \
+	  REPORT_ODB=$(abspath $(HOLD_ODB)) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST)
+
+.PHONY: hold-kinds

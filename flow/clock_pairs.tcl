@@ -18,8 +18,11 @@ if { [info exists ::env(SPEF_SLOW)] && $::env(SPEF_SLOW) != "" } {
   set source "placement estimates"
 }
 
-# Delay cells and hold buffers, by the clocks of the worst hold path through each
+# Delay cells and hold buffers, by the clocks of the worst hold path through each, and by its kind: scan
+# shift where it ends on a scan flop's scan input, an SRAM input, or a functional path between registers
 set pairs [dict create]
+set kinds [dict create]
+set shared 0
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -45,12 +48,36 @@ foreach inst [[ord::get_db_block] getInsts] {
   set launch [get_name [get_property $path_end startpoint_clock]]
   set capture [get_name [get_property $path_end endpoint_clock]]
   dict incr pairs "$launch to $capture"
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set end_inst [[ord::get_db_block] findInst [file dirname $endpoint]]
+  if { [string match */SCD $endpoint] } {
+    set kind "scan shift"
+  } elseif { $end_inst != "NULL" && [[$end_inst getMaster] getType] == "BLOCK" } {
+    set kind "SRAM input"
+  } else {
+    set kind "functional"
+  }
+  dict incr kinds "$kind, $launch to $capture"
+  # A cell whose output also reaches a functional data pin delays that path's setup too
+  if { $kind == "scan shift" } {
+    foreach pin [get_fanout -from $output -endpoints_only -flat] {
+      if { ![string match */SCD [get_full_name $pin]] } {
+        incr shared
+        break
+      }
+    }
+  }
 }
 
 puts "Clock pairs ($stem, $source): $cells delay cells and hold buffers"
 dict for { pair count } [lsort -stride 2 -index 0 $pairs] {
   puts [format "Clock pairs: %-24s %5d" $pair $count]
 }
+
+dict for { kind count } [lsort -stride 2 -index 0 $kinds] {
+  puts [format "Hold kinds: %-36s %5d" $kind $count]
+}
+puts "Hold kinds: $shared scan-shift cells also delay a functional path"
 
 # Worst slack between the two related clocks, each way, at each corner
 foreach { from to } { clk_core clk_ctrl clk_ctrl clk_core } {
