@@ -29,3 +29,8 @@ export RC_FITTED = $(FLOW_DIR)/rc_fitted.tcl
 #   minutes against 2.2 (run record revision-4).
 export ABC_AREA = 0
 export GPL_TIMING_DRIVEN = 0
+
+# Spares, sized for revision 4's own growth of the cell area from global placement to the routed
+# database. Revision 3 grew by 1.175 (2.06% of spares at its setting of 1.21); at 8.0 ns, with the
+# wire estimates that carry sign-off's capacitance on Metal5, the repairs before routing buffer more.
+export SPARE_GROWTH = 1.25

@@ -68,3 +68,63 @@ rc-fit:
 	python3 scripts/rc_fit.py $(RC_FIT_DEF) $(RC_FIT_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(SETRC) 0.88 \
 	  --tcl flow/rc_fitted.tcl.new --corner fast --source "$(RC_FIT_SOURCE)" --append
 	mv flow/rc_fitted.tcl.new flow/rc_fitted.tcl
+
+# Sign-off of revision 4 on its ECO's database in both modes, with the project's checks on that database
+# (sign-off's extracted parasitics for the tree) and on revision 4's RTL
+REV4_SIGNOFF = signoff run signoff/coboconk_rrg_rev4.toml -D build=$(REV4_BUILD) -D results=$(REV4_ECO_RESULTS)
+REV4_SIGNOFF_OUT ?= build/signoff/rev4
+REV4_ODB = $(REV4_ECO_RESULTS)/6_final.odb
+# Revision 3's clock gates: revision 4 adds none
+REV4_CLOCK_GATES = $(REV3_CLOCK_GATES)
+
+.PHONY: rev4-signoff rev4-checks rev4-signoff-record rev4-function rev4-rtl-checks signoff-revision-4
+
+signoff-revision-4:
+	@status=0; \
+	$(MAKE) --no-print-directory rev4-eco || exit 1; \
+	$(MAKE) --no-print-directory rev4-signoff || status=1; \
+	exit $$status
+
+rev4-signoff: rev4-rtl
+	@status=0; \
+	$(REV4_SIGNOFF) -j $(REV4_CORES) --out $(REV4_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory rev4-checks || status=1; \
+	exit $$status
+
+rev4-checks: rev4-rtl
+	SPEF_SLOW=$(REV4_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  SPEF_FAST=$(REV4_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+	  $(MAKE) --no-print-directory -j 1 -k checks CHECK_BUILD=build/checks/rev4 CHECK_RESULTS=$(REV4_RESULTS) \
+	  CHECK_TREE_ODB=$(REV4_ODB) CHECK_FINAL_ODB=$(REV4_ODB) CHECK_SCAN_ODB=$(REV4_ODB) \
+	  CHECK_SPARE_ODB=$(REV4_ODB) CHECK_GDS=$(REV4_ECO_RESULTS)/6_final.gds \
+	  CHECK_NETLIST=$(REV4_RESULTS)/1_2_yosys.v CHECK_DESIGN=$(REV4_BUILD)/design.json \
+	  CLOCK_GATES=$(REV4_CLOCK_GATES) SDC=$(CURDIR)/constraints/coboconk_rrg_rev4_func.sdc
+
+# Revision 4's figures written to runs/signoff.csv, after a change that moves them
+rev4-signoff-record: rev4-rtl
+	$(REV4_SIGNOFF) -j $(REV4_CORES) --out build/signoff/rev4_record --record
+
+# Revision 4's bench at 8.0 ns, coverage and mutants on its RTL, for CI
+rev4-function: rev4-rtl
+	$(REV4_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/rev4_function
+
+# The four-state and test-mode checks on revision 4's RTL, for CI
+rev4-rtl-checks: rev4-rtl
+	$(MAKE) --no-print-directory -k check-xcheck check-testmode CHECK_BUILD=build/checks/rev4 \
+	  CHECK_DESIGN=$(REV4_BUILD)/design.json CLOCK_GATES=$(REV4_CLOCK_GATES)
+
+# Hand-off views of revision 4, and its drop-in check against revision 1's LEF
+REV4_VIEWS_DIR ?= build/views/revision_4
+
+.PHONY: rev4-views rev4-views-only rev4-check-lef
+
+rev4-views: rev4-views-only
+	$(MAKE) --no-print-directory rev4-check-lef
+
+rev4-views-only:
+	$(MAKE) --no-print-directory views VIEWS_ODB=$(REV4_ECO_RESULTS)/6_final.odb VIEWS_DIR=$(REV4_VIEWS_DIR) \
+	  VIEWS_LOG=views_rev4 VIEWS_REVISION_3_ODB= VIEWS_REVISION_4_ODB=$(REV4_ECO_RESULTS)/6_final.odb \
+	  CHECK_BUILD=build/checks/rev4 FUNC_SDC=$(CURDIR)/constraints/coboconk_rrg_rev4_func.sdc
+
+rev4-check-lef:
+	BASE_LEF=$(REV1_LEF) LEF=$(REV4_VIEWS_DIR)/coboconk_rrg.lef $(CHECK_PYTHON) scripts/lef_compare.py

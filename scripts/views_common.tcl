@@ -6,15 +6,16 @@ set views_revisions {
   {revision 2} {a}
   {revision 2 with change B} {a b}
   {revision 3} {}
+  {revision 4} {}
 }
 
 # Revisions whose RTL holds change A, so that no spare carries it
-set views_rtl_change_a {{revision 3}}
+set views_rtl_change_a {{revision 3} {revision 4}}
 
 proc views_revision {} {
   set name $::env(VIEWS_REVISION)
   if { ![dict exists $::views_revisions $name] } {
-    error "VIEWS_REVISION '$name' is not 'revision 1', 'revision 2', 'revision 2 with change B' or 'revision 3'"
+    error "VIEWS_REVISION '$name' is not 'revision 1', 'revision 2', 'revision 2 with change B', 'revision 3' or 'revision 4'"
   }
   return [list $name [dict get $::views_revisions $name]]
 }

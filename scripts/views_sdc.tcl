@@ -11,6 +11,10 @@ set mode $::env(VIEWS_MODE)
 lassign [views_revision] revision
 set project [file dirname [file dirname [file normalize [info script]]]]
 set project_sdc [file join $project constraints coboconk_rrg_$mode.sdc]
+# A speed grade's functional constraints, as the flow's settings of that grade name them
+if { $mode == "func" && [info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) != "" } {
+  set project_sdc $::env(FUNC_SDC)
+}
 set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK)
 file mkdir $work
@@ -94,7 +98,7 @@ set mode_name [dict get {func {functional mode} scan {scan shift mode}} $mode]
 set out [open $sdc w]
 puts $out "# Coboconk-RRG $revision, $mode_name, [dict get $views_corner_names $corner]"
 puts $out "#"
-puts $out "# Written from constraints/coboconk_rrg_$mode.sdc on the final database, with this corner's parasitics."
+puts $out "# Written from constraints/[file tail $project_sdc] on the final database, with this corner's parasitics."
 puts $out "# Port delays count from the clock edge at the clock port, and the clocks are propagated. Each holds"
 puts $out "# its budget moved by the clock latency of the register below, late in -max and early in -min: an"
 puts $out "# input delay is the budget plus that latency, and an output delay the budget less it."
