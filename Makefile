@@ -135,11 +135,11 @@ signoff-function:
 signoff-early:
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# The test command of CI: bench, coverage and mutants of revisions 1 and 3, the flow through global placement with its
+# The test command of CI: bench, coverage and mutants of revisions 1, 3 and 4 (at 8.0 ns), the flow through global placement with its
 # checks, the early sign-off of the placed database, and the floorplan and scan targets. The spares are
 # sized for the routed area, so on the placed database their share is judged against the placed area
 # grown by the flow's figure of 1.286 (flow/spares.tcl).
-ci: signoff-function rev3-function flow-ci signoff-early ci-checks
+ci: signoff-function rev3-function rev4-function flow-ci signoff-early ci-checks
 
 ci-checks:
 	$(MAKE) check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
@@ -152,6 +152,9 @@ ci-checks:
 	$(MAKE) check-testmode
 	$(MAKE) check-testmode-fails
 	$(MAKE) rev3-rtl-checks
+	$(MAKE) rev4-rtl-checks
+	$(MAKE) rev4-sdc-check
+	$(MAKE) rev4-sdc-check-fails
 
 .PHONY: signoff-function signoff-early ci ci-checks power-sources signoff signoff-record
 

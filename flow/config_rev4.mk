@@ -34,3 +34,8 @@ export GPL_TIMING_DRIVEN = 0
 # database. Revision 3 grew by 1.175 (2.06% of spares at its setting of 1.21); at 8.0 ns, with the
 # wire estimates that carry sign-off's capacitance on Metal5, the repairs before routing buffer more.
 export SPARE_GROWTH = 1.25
+
+# Antenna diodes before detailed routing, for nets within 30% of the ratio on the global route's guides
+# (route_post.tcl), so that detailed routing needs fewer rounds of antenna repair
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
+export GRT_ANTENNA_MARGIN = 30

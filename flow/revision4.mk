@@ -22,8 +22,24 @@ rev4-rtl:
 
 # Revision 4's functional SDC from revision 1's, with the periods and setup uncertainties of its limits
 rev4-sdc:
-	python3 scripts/speed_grade_sdc.py "revision 4" 8.0 0.24 16.0 0.48 \
+	python3 scripts/speed_grade_sdc.py $(REV4_SDC_ARGS) \
 	  < constraints/coboconk_rrg_func.sdc > constraints/coboconk_rrg_rev4_func.sdc
+
+# The committed SDC must be what the generator writes, and the check must fail where revision 1's SDC
+# has a clock that the generator does not expect
+REV4_SDC_ARGS = "revision 4" 8.0 0.24 16.0 0.48
+.PHONY: rev4-sdc-check rev4-sdc-check-fails
+rev4-sdc-check:
+	python3 scripts/speed_grade_sdc.py $(REV4_SDC_ARGS) --check constraints/coboconk_rrg_rev4_func.sdc \
+	  < constraints/coboconk_rrg_func.sdc
+
+rev4-sdc-check-fails: BAD_COMMAND = python3 scripts/speed_grade_sdc.py $(REV4_SDC_ARGS) \
+  --check constraints/coboconk_rrg_rev4_func.sdc < $(FAILS)/sdc/changed_period.sdc
+rev4-sdc-check-fails: BAD_FAILS = speed_grade_sdc
+rev4-sdc-check-fails:
+	rm -rf $(FAILS)/sdc && mkdir -p $(FAILS)/sdc
+	sed 's/-period 8.5106 /-period 8.6 /' constraints/coboconk_rrg_func.sdc > $(FAILS)/sdc/changed_period.sdc
+	$(expect_failure)
 
 rev4-synth: rev4-rtl
 	$(REV4_MAKE) synth

@@ -6,12 +6,23 @@ by replacing those numbers. Each replaced text must appear exactly as often as r
 or the script stops, so that a change to revision 1's file is never carried over half-done.
 
     python3 scripts/speed_grade_sdc.py REVISION CORE_NS CORE_SETUP_NS CTRL_NS CTRL_SETUP_NS < base.sdc > grade.sdc
+
+With --check FILE as the last argument it writes nothing, and prints a CHECK line that passes only when FILE,
+the committed SDC of the grade, is what it would write.
 """
 
 import sys
 
 revision, core, core_setup, ctrl, ctrl_setup = sys.argv[1:6]
+check = sys.argv[7] if len(sys.argv) == 8 and sys.argv[6] == "--check" else None
 text = sys.stdin.read()
+
+
+def stop(message):
+    if check:
+        print(f"CHECK speed_grade_sdc FAIL {message}")
+    sys.exit(f"speed_grade_sdc: {message}")
+
 
 replacements = [
     # (revision 1's text, the grade's text, times it appears)
@@ -32,11 +43,18 @@ replacements = [
 for old, new, times in replacements:
     found = text.count(old)
     if found != times:
-        sys.exit(f"speed_grade_sdc: '{old.strip()}' appears {found} times in revision 1's SDC, not {times}")
+        stop(f"'{old.strip()}' appears {found} times in revision 1's SDC, not {times}")
     text = text.replace(old, new)
 
 for stale in ("8.5106", "17.0212", "0.2553", "0.5106"):
     if stale in text:
-        sys.exit(f"speed_grade_sdc: revision 1's number {stale} is still in the generated SDC")
+        stop(f"revision 1's number {stale} is still in the generated SDC")
 
-sys.stdout.write(text)
+if check:
+    with open(check) as stream:
+        committed = stream.read()
+    if committed != text:
+        stop(f"{check} is not what scripts/speed_grade_sdc.py writes from revision 1's SDC")
+    print(f"CHECK speed_grade_sdc PASS {check} is what scripts/speed_grade_sdc.py writes from revision 1's SDC")
+else:
+    sys.stdout.write(text)
