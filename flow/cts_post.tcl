@@ -105,6 +105,17 @@ foreach entry $::sram_clock_pins {
   }
   set parent [driver_input $leaf]
   set sram_pin [$inst findITerm $pin]
+
+  # SRAM clock one level up, for revision 4
+  # An SRAM's clock pin on its registers' leaf arrived last of all core clock pins, 0.1 to 0.4 ns after
+  # the registers (revision 4's first tree by estimate). Its inputs need about 1 ns of hold at slow, which
+  # took hundreds of delay cells, and its read path, with 6.6 ns from clock to output at slow, lost the
+  # same time. One level up the pin is clocked with the registers, and both gain that time.
+  if { [info exists ::env(SRAM_CLOCK_UP)] && $::env(SRAM_CLOCK_UP) && $parent != "NULL" && [load_count $parent] < 8 } {
+    $sram_pin connect $parent
+    puts "SRAM clock: $name/$pin on [$parent getName], the parent of [$leaf getName] ([load_count $parent] loads)"
+    continue
+  }
   if { [load_count $leaf] < 8 || $parent == "NULL" || [load_count $parent] >= 8 } {
     $sram_pin connect $leaf
     puts "SRAM clock: $name/$pin on [$leaf getName] ([load_count $leaf] loads)"

@@ -12,13 +12,14 @@ REV4_MAKE = $(MAKE) --no-print-directory ORFS_CONFIG=flow/config_rev4.mk FLOW_VA
   ECO_VARIANT=$(REV4_ECO_VARIANT) NUM_CORES=$(REV4_CORES) REV4_DESIGN=$(abspath $(REV4_BUILD))/design.json
 
 # Revision 3's patches, then revision 4's own, each a change with its reason from the timing report
-REV4_PATCHES = $(REV3_PATCHES)
+REV4_FILES ?= $(REV3_FILES)
+REV4_PATCHES ?= $(REV3_PATCHES)
 
 .PHONY: rev4-rtl rev4-synth rev4-floorplan rev4-place rev4-cts rev4-route rev4-final rev4-eco rev4-sdc
 
 # The patched RTL and bench, replaced only where their content changes (scripts/patched_rtl.py)
 rev4-rtl:
-	python3 scripts/patched_rtl.py $(REV4_BUILD) "$(REV3_FILES)" $(REV4_PATCHES)
+	python3 scripts/patched_rtl.py $(REV4_BUILD) "$(REV4_FILES)" $(REV4_PATCHES)
 
 # Revision 4's functional SDC from revision 1's, with the periods and setup uncertainties of its limits
 rev4-sdc:
