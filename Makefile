@@ -256,7 +256,8 @@ include eco/respin_checks.mk
 
 # Global-route estimate against extraction of one run (FLOW_VARIANT, whose routed database and global-route
 # database it reads, with COMPARE_SPEF the slow extraction of the routed database): the worst endpoints of
-# the extraction timed by both, path by path and arc by arc (scripts/grt_compare.py writes the table)
+# the extraction timed by both from the same startpoints, path by path and arc by arc (scripts/grt_compare.py
+# writes the table). COMPARE_RC_FITTED= times the estimate with the platform's layer values.
 COMPARE_SPEF ?=
 COMPARE_COUNT ?= 300
 COMPARE_DIR ?= build/compare/$(FLOW_VARIANT)
@@ -265,9 +266,10 @@ grt-compare:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_compare.tcl RUN_LOG_NAME_STEM=grt_compare_extract \
 	  COMPARE_MODE=extract COMPARE_SPEF=$(abspath $(COMPARE_SPEF)) COMPARE_COUNT=$(COMPARE_COUNT) \
 	  COMPARE_OUT=$(abspath $(COMPARE_DIR))/extract
-	tail -n +2 $(COMPARE_DIR)/extract.paths.tsv | cut -f1 > $(COMPARE_DIR)/endpoints.txt
+	tail -n +2 $(COMPARE_DIR)/extract.paths.tsv | cut -f1,3 > $(COMPARE_DIR)/endpoints.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_compare.tcl RUN_LOG_NAME_STEM=grt_compare_estimate \
 	  COMPARE_MODE=estimate COMPARE_COUNT=$(COMPARE_COUNT) COMPARE_ENDPOINTS=$(abspath $(COMPARE_DIR))/endpoints.txt \
+	  $(if $(filter undefined,$(origin COMPARE_RC_FITTED)),,RC_FITTED=$(COMPARE_RC_FITTED)) \
 	  COMPARE_OUT=$(abspath $(COMPARE_DIR))/estimate
 	python3 scripts/grt_compare.py $(COMPARE_DIR)/estimate $(COMPARE_DIR)/extract > $(COMPARE_DIR)/compare.rst
 
@@ -290,10 +292,11 @@ speed-paths:
 .PHONY: speed-paths
 
 # Delay cells and hold buffers by clock pair and by kind (scan shift, SRAM input, functional), with the
-# slack between the related clocks, of REPORT_ODB with SPEF_SLOW and SPEF_FAST if given
+# slack between the related clocks, of HOLD_ODB with SPEF_SLOW and SPEF_FAST if given; HOLD_DETAIL names a
+# file for each cell's worst hold path
 HOLD_ODB ?= $(RESULTS)/6_final.odb
 hold-kinds:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_pairs.tcl RUN_LOG_NAME_STEM=$(basename $(notdir $(HOLD_ODB)))_hold_kinds \
-	  REPORT_ODB=$(abspath $(HOLD_ODB)) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST)
+	  REPORT_ODB=$(abspath $(HOLD_ODB)) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) HOLD_DETAIL=$(HOLD_DETAIL)
 
 .PHONY: hold-kinds

@@ -23,6 +23,7 @@ if { [info exists ::env(SPEF_SLOW)] && $::env(SPEF_SLOW) != "" } {
 set pairs [dict create]
 set kinds [dict create]
 set shared 0
+set details {}
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -58,6 +59,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     set kind "functional"
   }
   dict incr kinds "$kind, $launch to $capture"
+  if { [info exists ::env(HOLD_DETAIL)] && $::env(HOLD_DETAIL) != "" } {
+    lappend details [list [$inst getName] $kind $launch $capture [get_full_name [get_property $path_end startpoint]] \
+      $endpoint [get_property $path_end slack]]
+  }
   # A cell whose output also reaches a functional data pin delays that path's setup too
   if { $kind == "scan shift" } {
     foreach pin [get_fanout -from $output -endpoints_only -flat] {
@@ -78,6 +83,14 @@ dict for { kind count } [lsort -stride 2 -index 0 $kinds] {
   puts [format "Hold kinds: %-36s %5d" $kind $count]
 }
 puts "Hold kinds: $shared scan-shift cells also delay a functional path"
+if { [info exists ::env(HOLD_DETAIL)] && $::env(HOLD_DETAIL) != "" } {
+  set f [open $::env(HOLD_DETAIL) w]
+  puts $f "cell\tkind\tlaunch\tcapture\tstartpoint\tendpoint\tslack"
+  foreach row $details {
+    puts $f [join $row "\t"]
+  }
+  close $f
+}
 
 # Worst slack between the two related clocks, each way, at each corner
 foreach { from to } { clk_core clk_ctrl clk_ctrl clk_core } {

@@ -35,7 +35,14 @@ export GPL_TIMING_DRIVEN = 0
 # wire estimates that carry sign-off's capacitance on Metal5, the repairs before routing buffer more.
 export SPARE_GROWTH = 1.25
 
-# Antenna diodes before detailed routing, for nets within 30% of the ratio on the global route's guides
-# (route_post.tcl), so that detailed routing needs fewer rounds of antenna repair
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
-export GRT_ANTENNA_MARGIN = 30
+# Tie cells beside their pins after global placement (tie_cells.tcl). Detailed routing found 33 nets over
+# the antenna ratio on revision 3 after the global route's repair, 7 of them wires of 400 to 600 um from a
+# tie cell to an SRAM test pin or a flop's reset pin, and each round of diodes costs a detailed route. A
+# ratio margin of 30% on the global route's own repair found no net to mend (run record revision-4).
+export TIE_TO_LOAD = 1
+
+# SRAM clock pins one level up the tree (cts_post.tcl)
+# On their registers' leaf the SRAM clock pins arrived last, 2.73 to 3.07 ns against the registers' 2.12
+# to 2.64 at slow by estimate, which cost the SRAM read paths that time and added it to the SRAM inputs'
+# hold of up to 1.0 ns at slow. One level up, the tree's hold repair took 1,670 delay cells against 1,828.
+export SRAM_CLOCK_UP = 1

@@ -41,11 +41,16 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $
   -endpoint_path_count 1 -sort_by_slack] {
   lappend endpoints [get_full_name [get_property $path endpoint]]
 }
+# The listed endpoints replace this session's own, each timed from the startpoint given beside it
+set starts [dict create]
 if { [info exists ::env(COMPARE_ENDPOINTS)] && $::env(COMPARE_ENDPOINTS) != "" } {
+  set endpoints {}
   set f [open $::env(COMPARE_ENDPOINTS)]
   foreach line [split [read $f] "\n"] {
-    if { $line != "" && [lsearch -exact $endpoints $line] < 0 } {
-      lappend endpoints $line
+    lassign [split $line "\t"] endpoint start
+    if { $endpoint != "" } {
+      lappend endpoints $endpoint
+      dict set starts $endpoint $start
     }
   }
   close $f
@@ -63,7 +68,17 @@ foreach endpoint $endpoints {
     puts "grt_compare: endpoint $endpoint not found"
     continue
   }
-  set path [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
+  set from {}
+  if { [dict exists $starts $endpoint] } {
+    set start [get_pins -quiet [dict get $starts $endpoint]]
+    if { [llength $start] != 1 } {
+      set start [get_ports -quiet [dict get $starts $endpoint]]
+    }
+    if { [llength $start] == 1 } {
+      set from [list -from $start]
+    }
+  }
+  set path [lindex [find_timing_paths -path_delay max -corner slow {*}$from -to $pin] 0]
   if { $path == "" } {
     continue
   }

@@ -12,14 +12,24 @@ REV4_MAKE = $(MAKE) --no-print-directory ORFS_CONFIG=flow/config_rev4.mk FLOW_VA
   ECO_VARIANT=$(REV4_ECO_VARIANT) NUM_CORES=$(REV4_CORES) REV4_DESIGN=$(abspath $(REV4_BUILD))/design.json
 
 # Revision 3's patches, then revision 4's own, each a change with its reason from the timing report
-REV4_FILES ?= $(REV3_FILES)
-REV4_PATCHES ?= $(REV3_PATCHES)
+# eco/rev4_compactor.patch: the compactor's window search starts at flop copies of the head and next
+# entries' window flags, not behind the head pointer's slot select (30 endpoints at -0.387 ns on revision 3's
+# routed database at 8.0 ns, make speed-paths)
+REV4_FILES ?= $(REV3_FILES) rtl/request_compactor.sv
+REV4_PATCHES ?= $(REV3_PATCHES) eco/rev4_compactor.patch
 
 .PHONY: rev4-rtl rev4-synth rev4-floorplan rev4-place rev4-cts rev4-route rev4-final rev4-eco rev4-sdc
 
 # The patched RTL and bench, replaced only where their content changes (scripts/patched_rtl.py)
 rev4-rtl:
 	python3 scripts/patched_rtl.py $(REV4_BUILD) "$(REV4_FILES)" $(REV4_PATCHES)
+
+# Nets that took antenna diodes in detailed routing, against the global route's database
+.PHONY: rev4-antenna-nets
+rev4-antenna-nets:
+	BEFORE=$(REV4_RESULTS)/5_1_grt.odb AFTER=$(REV4_RESULTS)/5_route.odb openroad -exit -no_init flow/antenna_nets.tcl \
+	  > $(REV4_BUILD)/antenna_nets.tsv
+	cat $(REV4_BUILD)/antenna_nets.tsv
 
 # Revision 4's functional SDC from revision 1's, with the periods and setup uncertainties of its limits
 rev4-sdc:
