@@ -31,7 +31,7 @@
    assign end_word = head_valid & !head_any;
  
    assign head_left = head_rest & ~second_onehot;
-@@ -201,19 +205,60 @@
+@@ -201,19 +205,62 @@
  
    assign output_free = !output_valid | fifo_ready;
    assign emit = output_free & head_valid;
@@ -44,7 +44,9 @@
 +  // Head and next copies
 +  // The window search starts at flop copies of the head and next entries, since the slot select by head
 +  // and its fanout put about a nanosecond in front of it. Each copy is loaded with what its slot holds after
-+  // this cycle's update, and index k below is the entry k places after the present head.
++  // this cycle's update, and index i of held_windows and updated_windows is the entry i places after the
++  // head. Every write of slot_windows or slot_last must also be made in updated_windows and updated_last,
++  // which head_copy and next_copy check.
 +  logic [SLOTS-1:0][15:0] held_windows;
 +  logic [SLOTS-1:0]       held_last;
 +  logic [SLOTS-1:0][15:0] updated_windows;
@@ -94,7 +96,7 @@
        for (int s = 0; s < SLOTS; s++) begin
          if (entry_take && entry_store && tail == 2'(s)) begin
            slot_windows[s] <= entry_windows;
-@@ -289,6 +334,8 @@
+@@ -289,6 +336,8 @@
    entry_bound : assert property (@(posedge clk) disable iff (!rst_n) queue_words <= 6'd9 * 6'(count));
    word_pays : assert property (@(posedge clk) disable iff (!rst_n) !$past(rst_n) || 7'(queue_words) + 7'($past(emit)) <= 7'($past(queue_words)) + 7'd9 * 7'($past(entry_take & entry_store)));
    head_owes : assert property (@(posedge clk) disable iff (!rst_n) !head_valid || head_any || slot_last[head]);

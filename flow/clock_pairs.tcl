@@ -49,11 +49,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   set launch [get_name [get_property $path_end startpoint_clock]]
   set capture [get_name [get_property $path_end endpoint_clock]]
   dict incr pairs "$launch to $capture"
-  set endpoint [get_full_name [get_property $path_end endpoint]]
-  set end_inst [[ord::get_db_block] findInst [file dirname $endpoint]]
+  set end_pin [get_property $path_end endpoint]
+  set endpoint [get_full_name $end_pin]
+  if { [catch { get_property [get_cells -of_objects $end_pin] ref_name } end_cell] } {
+    set end_cell ""
+  }
   if { [string match */SCD $endpoint] } {
     set kind "scan shift"
-  } elseif { $end_inst != "NULL" && [[$end_inst getMaster] getType] == "BLOCK" } {
+  } elseif { [string match RM_IHPSG13_* $end_cell] } {
     set kind "SRAM input"
   } else {
     set kind "functional"

@@ -46,3 +46,11 @@ export TIE_TO_LOAD = 1
 # to 2.64 at slow by estimate, which cost the SRAM read paths that time and added it to the SRAM inputs'
 # hold of up to 1.0 ns at slow. One level up, the tree's hold repair took 1,670 delay cells against 1,828.
 export SRAM_CLOCK_UP = 1
+
+# Setup margin of the repairs before routing
+# Revision 4's first routed run read -0.466 ns at slow once extracted where its global route had estimated
+# -0.022 ns, although the fitted wire values took the mean difference from +0.142 to 0.000 ns over its
+# 1,234 worst endpoints. Every one of its 27 endpoints that failed once routed had been estimated at
+# +0.240 ns or less: single weak cells on loads that the router's wires make up to a third larger
+# (make grt-compare, run record revision-4). The timing ECO repairs with revision 1's margin.
+export SETUP_SLACK_MARGIN = 0.25

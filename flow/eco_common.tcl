@@ -324,7 +324,20 @@ proc repair_antennas_ruled { route_args report rounds } {
       }
     }
     release_wires $changed
-    route_ruled $route_args $report
+    # On revision 4's first ECO the router stopped in this route with DRT-0053 (a net of a drawn shape that
+    # it could not find), with the ruled wires held. Every ruled net then loses its wire and is laid again
+    # at its rule.
+    if { [catch { route_ruled $route_args $report } message] } {
+      set ruled {}
+      foreach net [[ord::get_db_block] getNets] {
+        if { [$net getNonDefaultRule] != "NULL" } {
+          lappend ruled [$net getName]
+        }
+      }
+      puts "ECO: the antenna route stopped ($message), so all [llength $ruled] ruled nets are laid again at their rule"
+      release_wires $ruled
+      route_ruled $route_args $report
+    }
     incr round
   }
 }

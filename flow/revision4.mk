@@ -13,16 +13,18 @@ REV4_MAKE = $(MAKE) --no-print-directory ORFS_CONFIG=flow/config_rev4.mk FLOW_VA
 
 # Revision 3's patches, then revision 4's own, each a change with its reason from the timing report
 # eco/rev4_compactor.patch: the compactor's window search starts at flop copies of the head and next
-# entries' window flags, not behind the head pointer's slot select (30 endpoints at -0.387 ns on revision 3's
-# routed database at 8.0 ns, make speed-paths)
+# entries' window flags, not behind the head pointer's slot select (-0.387 ns on revision 3's
+# routed database at 8.0 ns, 10 of its 14 failing endpoints, make speed-paths)
 REV4_FILES ?= $(REV3_FILES) rtl/request_compactor.sv
 REV4_PATCHES ?= $(REV3_PATCHES) eco/rev4_compactor.patch
 
 .PHONY: rev4-rtl rev4-synth rev4-floorplan rev4-place rev4-cts rev4-route rev4-final rev4-eco rev4-sdc
 
-# The patched RTL and bench, replaced only where their content changes (scripts/patched_rtl.py)
+# The patched RTL and bench, replaced only where their content changes (scripts/patched_rtl.py), with a
+# design.json that gives the bench and sign-off the 8.0 and 16.0 ns clocks
 rev4-rtl:
-	python3 scripts/patched_rtl.py $(REV4_BUILD) "$(REV4_FILES)" $(REV4_PATCHES)
+	python3 scripts/patched_rtl.py $(REV4_BUILD) "$(REV4_FILES)" $(REV4_PATCHES) \
+	  --clock clk_core=8.0 --clock clk_ctrl=16.0 --flow flow/config_rev4.mk constraints/coboconk_rrg_rev4_func.sdc
 
 # Nets that took antenna diodes in detailed routing, against the global route's database
 .PHONY: rev4-antenna-nets
@@ -62,7 +64,7 @@ rev4-final: rev4-rtl
 	$(REV4_MAKE) final
 
 rev4-eco: rev4-rtl
-	$(REV4_MAKE) eco
+	$(REV4_MAKE) eco SETUP_SLACK_MARGIN=0.05
 
 # Global placement alone, where synthesis and placement settings are judged
 .PHONY: rev4-place-gp rev4-place-compare rev4-globalroute rev4-tree-report

@@ -14,9 +14,14 @@ import re
 import sys
 
 NAMES = [
-    (r"u_request_compactor\.head", r"u_request_compactor\.fifo_wr_data", "compactor head pointer to its output word"),
-    (r"u_request_compactor\.head", r"u_request_compactor\.slot_windows", "compactor head pointer to its window flags"),
-    (r"u_request_compactor\.head", r"u_request_compactor\.count", "compactor head pointer to its entry count"),
+    (r"u_request_compactor\.head(\[|$)", r"u_request_compactor\.fifo_wr_data", "compactor head pointer to its output word"),
+    (r"u_request_compactor\.head(\[|$)", r"u_request_compactor\.slot_windows", "compactor head pointer to its window flags"),
+    (r"u_request_compactor\.head(\[|$)", r"u_request_compactor\.count", "compactor head pointer to its entry count"),
+    (r"u_request_compactor\.((head|next)_(windows|last)|count)", r"u_request_compactor\.fifo_wr_data",
+     "compactor head and next copies and entry count to its output word"),
+    (r"u_request_compactor\.(head|next)_(windows|last)|u_request_compactor\.count",
+     r"u_request_compactor\.((head|next)_(windows|last)|count|head\[|slot_windows)",
+     "compactor head and next copies to its queue state"),
     (r"u_latency_monitor\.eoe_tag", r"u_request_compactor\.slot_windows", "marker tag to the compactor's window flags"),
     (r"merge_tag", r"u_memory\.u_macro/B_DIN", "bank merge loop to the window SRAM's write data"),
     (r"take_memory", r"u_memory\.u_macro/B_DIN", "bank merge select to the window SRAM's write data"),
