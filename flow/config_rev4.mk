@@ -47,10 +47,8 @@ export TIE_TO_LOAD = 1
 # hold of up to 1.0 ns at slow. One level up, the tree's hold repair took 1,670 delay cells against 1,828.
 export SRAM_CLOCK_UP = 1
 
-# Setup margin of the repairs before routing
-# Revision 4's first routed run read -0.466 ns at slow once extracted where its global route had estimated
-# -0.022 ns, although the fitted wire values took the mean difference from +0.142 to 0.000 ns over its
-# 1,234 worst endpoints. Every one of its 27 endpoints that failed once routed had been estimated at
-# +0.240 ns or less: single weak cells on loads that the router's wires make up to a third larger
-# (make grt-compare, run record revision-4). The timing ECO repairs with revision 1's margin.
-export SETUP_SLACK_MARGIN = 0.25
+# Setup margin of the repairs before routing: revision 1's 0.05 ns
+# With the fitted wire values, every endpoint of revision 4's first routed run that failed once extracted
+# had been estimated at +0.240 ns or less at global route (make grt-compare, run record revision-4). A
+# margin of 0.25 ns on this revision's settings gave -0.056 ns once routed against -0.014 with 0.05
+# (runs C and B), since the repairs found nothing more to mend on those paths, so the margin stays.

@@ -64,7 +64,7 @@ rev4-final: rev4-rtl
 	$(REV4_MAKE) final
 
 rev4-eco: rev4-rtl
-	$(REV4_MAKE) eco SETUP_SLACK_MARGIN=0.05
+	$(REV4_MAKE) eco
 
 # Global placement alone, where synthesis and placement settings are judged
 .PHONY: rev4-place-gp rev4-place-compare rev4-globalroute rev4-tree-report
