@@ -1,7 +1,7 @@
 Coboconk-RRG design review
 ==========================
 
-The plan was reviewed by working concrete cases through it and recomputing its budgets. Each fault found is listed below with its failing case, its fix as the design specification now has it, and the testbench run or run record that covers it. R14 to R18 were found when the fixed plan was reviewed again, R19 in the first global routing, R20 to R24 in the review of change B and R25 and R26 in the review of revision 3's clock gates.
+The plan was reviewed by working concrete cases through it and recomputing its budgets. Each fault found is listed below with its failing case, its fix as the design specification now has it, and the testbench run or run record that covers it. R14 to R18 were found when the fixed plan was reviewed again, R19 in the first global routing, R20 to R24 in the review of change B, R25 and R26 in the review of revision 3's clock gates, and R27 to R32 in the review of revision 4's compactor change.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,48 @@ The clock gates that revision 3 adds for power (plan, section Power and revision
      - low
      - None. The interface specification lets test mode change internal state, and no port shows it, because each table read captures the register again before its data is returned.
      - test-mode clocking check, 83 gates
+
+Compactor copies of revision 4
+------------------------------
+
+The compactor change of revision 4 (plan, section Revision 4, the 125 MHz grade) was reviewed before its flow was judged, on the patched module against the original. The review ran the two side by side on shared inputs and compared every output and the queue state on every edge and during every reset: 350 seeds of 100,000 to 200,000 cycles in Verilator, 100 of them with queue overflow allowed and the assertions off and 50 from unknown inputs, and 16 seeds in Icarus, with directed cases at the start of each seed (entries into the slot that is becoming head or next, two retires while an entry arrives, a full queue, pointer wrap, end words, resets with a full queue, test mode). Every port matched in every run. A port-equivalence miter of the two modules from any equal state, with a free clock and asynchronous reset, passed with PDR in 188 s, and a k-induction proof of full state equality with the copy invariants passed in about 22 minutes. The proofs used a behavioural model of the clock gate and are not kept in the project. Timing of the chip was not part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 34 18
+
+   * - id
+     - case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R27
+     - The slowest paths of the compactor move to the copies themselves: from the copies through the two searches and the retire terms into the copies' own selects, and into the entry count. In a stand-alone placement the paths from ``fifo_ready`` and from the entry's tag into the window flags lost 1.3 and 0.65 ns of slack.
+     - medium
+     - Judged on revision 4's routed runs, where these groups are reported apart. On run B the copies and the count read -0.014 ns to the output word and +0.063 ns to the queue state before the timing ECO, against -0.466 ns from the head pointer without the change (run A).
+     - sign-off's setup check, path report groups of ``scripts/speed_groups.py``
+   * - R28
+     - ``head_copy`` and ``next_copy`` compare each copy with the slot registers, which are written from the same terms, so they cannot see a fault in the logic that reads the copies. Replacing ``!next_last_q`` by ``!head_last_q`` in the next entry's retire passes both and retires a closing entry without its end word.
+     - low
+     - None in the RTL. The assertions prove that the copies replace the four slot reads exactly, and the logic that reads them is checked at the ports.
+     - the bench (6 of its 12 runs fail on that change), sign-off's equivalence of the netlist with the patched RTL
+   * - R29
+     - A reset value of 1, or a lost reset, on the last-bit copies changes no port, and on the window copies shows only in test mode. Only the assertions catch them.
+     - low
+     - None. Sign-off's mutants run without the assertions and with ``test_mode`` low, so a mutant drawn there can survive, and it would be listed.
+     - mutant check of revision 4
+   * - R30
+     - The slot writes at the head and next entries are no longer read by the search, but they clear a retired slot that the selects two and three places on read later, and the copies must follow every slot write.
+     - low
+     - The comment now states that every write of ``slot_windows`` or ``slot_last`` must also be made in ``updated_windows`` and ``updated_last``, which the assertions check.
+     - ``head_copy`` and ``next_copy`` in the bench
+   * - R31
+     - The comment named an index k that the code does not use, and the copies carry a ``_q`` suffix that no other RTL of the block uses.
+     - low
+     - The comment names the index of ``held_windows`` and ``updated_windows``. The suffix stays, as the usual suffix of a register's output, since a rename would synthesise the signed-off netlist again.
+     - none
+   * - R32
+     - Revision 4's copy of ``design.json`` kept revision 1's clocks, so its bench, coverage and mutants ran at 8.5106 ns (``+period_ns=8.5106`` in every run).
+     - medium
+     - The copy states 8.0 and 16.0 ns (``scripts/patched_rtl.py --clock``). The twelve runs pass at 8.0 ns with the same cycle figures.
+     - revision 4's bench in sign-off

@@ -324,19 +324,13 @@ proc repair_antennas_ruled { route_args report rounds } {
       }
     }
     release_wires $changed
-    # On revision 4's first ECO the router stopped in this route with DRT-0053 (a net of a drawn shape that
-    # it could not find), with the ruled wires held. Every ruled net then loses its wire and is laid again
-    # at its rule.
+    # On revision 4's first ECO the router stopped in this route with DRT-0053 (a shape whose net it could
+    # not find) while the ruled wires were held, and again once every ruled net had lost its wire (DRT-0218,
+    # a guide that no longer met its net). That route then runs on the wires as they are, and the open-net
+    # stage lays again any ruled net that it leaves in part.
     if { [catch { route_ruled $route_args $report } message] } {
-      set ruled {}
-      foreach net [[ord::get_db_block] getNets] {
-        if { [$net getNonDefaultRule] != "NULL" } {
-          lappend ruled [$net getName]
-        }
-      }
-      puts "ECO: the antenna route stopped ($message), so all [llength $ruled] ruled nets are laid again at their rule"
-      release_wires $ruled
-      route_ruled $route_args $report
+      puts "ECO: the antenna route stopped ($message), so it runs again without holding the ruled wires"
+      detailed_route {*}$route_args
     }
     incr round
   }
