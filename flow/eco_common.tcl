@@ -75,6 +75,9 @@ proc buffer_at_pin { pin name } {
 proc hold_ruled_wires { } {
   set held {}
   foreach net [[ord::get_db_block] getNets] {
+    if { [info exists ::eco_laid_again] && [lsearch -exact $::eco_laid_again [$net getName]] >= 0 } {
+      continue
+    }
     if { [$net getNonDefaultRule] != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
       lappend held [hold_wire $net]
     }
@@ -229,6 +232,15 @@ proc release_ruled_wires { cells nets } {
   }
   release_wires $released
   puts "ECO: [llength $released] ruled nets near the change laid again at their rule: $released"
+  eco_laid_again $released
+}
+
+# Revision 4 (ECO_LAID_AGAIN_FREE) holds no ruled wire that this ECO has laid again. Held in a later route,
+# such a wire stopped revision 4's router with DRT-0053 (a shape whose net it could not find).
+proc eco_laid_again { names } {
+  if { [info exists ::env(ECO_LAID_AGAIN_FREE)] && $::env(ECO_LAID_AGAIN_FREE) } {
+    lappend ::eco_laid_again {*}$names
+  }
 }
 
 proc index_box { boxes_name tile layer x1 y1 x2 y2 } {
@@ -309,12 +321,18 @@ proc route_ruled { route_args report } {
 # and is laid again at its rule, since a held wire cannot reach the diode.
 proc repair_antennas_ruled { route_args report rounds } {
   set round 0
+  set free [expr { [info exists ::env(ECO_LAID_AGAIN_FREE)] && $::env(ECO_LAID_AGAIN_FREE) }]
   while { [check_antennas] && $round < $rounds } {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
       if { [$net getNonDefaultRule] != "NULL" } {
         dict set pins [$net getName] [net_pins $net]
       }
+    }
+    # With ECO_LAID_AGAIN_FREE a ruled net that gains a diode is laid again from a new global route: on
+    # revision 4 the router stopped on clk_link, whose old guide did not reach its diode (DRT-0218).
+    if { $free } {
+      global_route -start_incremental
     }
     repair_antennas
     set changed {}
@@ -324,14 +342,12 @@ proc repair_antennas_ruled { route_args report rounds } {
       }
     }
     release_wires $changed
-    # On revision 4's first ECO the router stopped in this route with DRT-0053 (a shape whose net it could
-    # not find) while the ruled wires were held, and again once every ruled net had lost its wire (DRT-0218,
-    # a guide that no longer met its net). That route then runs on the wires as they are, and the open-net
-    # stage lays again any ruled net that it leaves in part.
-    if { [catch { route_ruled $route_args $report } message] } {
-      puts "ECO: the antenna route stopped ($message), so it runs again without holding the ruled wires"
-      detailed_route {*}$route_args
+    if { $free } {
+      global_route -end_incremental
+      eco_laid_again $changed
+      puts "ECO: [llength $changed] ruled nets took diodes and are laid again at their rule: $changed"
     }
+    route_ruled $route_args $report
     incr round
   }
 }
