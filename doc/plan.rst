@@ -592,7 +592,130 @@ Sign-off scales the kit's nominal extraction by 1.12 in capacitance at slow and 
 
 The detailed router reads a routed wire back at the layer's default width, whatever rule drew it, so on a routed database it sees spacing markers on the double-width trunk wires and lays those nets again in part, which left clock leaf nets open (run record eco-open-trunks). Every incremental route on a routed database, in the ECO, its repairs and both respins, therefore holds the ruled wires as special wiring of their drawn shapes and puts them back afterwards. A trunk net in the way of the change loses its wire and is laid again at its rule. An open-net stage still extracts the ECO's database in a session of its own, lists every net whose driver reaches only part of its loads, or none, and lays those nets again. A repair stage after it extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed, and fails when misses remain after three rounds.
 
+Revision 4, the 125 MHz grade
+-----------------------------
+
+Revision 4 is revision 3's function closed at an 8.0 ns core clock, with the control clock still the core clock divided by two (16.0 ns) and the link clock and scan shift unchanged. It is a new mask set that drops into the same place on the chip: same die, pins, sides, layers and positions, and the same TopMetal1 straps as revision 1, with the port budgets unchanged in nanoseconds and the power limit of revision 3 (27.5 mW at typical), now at 125 MHz. Its functional SDC is written from revision 1's by ``scripts/speed_grade_sdc.py``, which changes only the two periods and their setup uncertainties (0.24 and 0.48 ns), and its settings are ``flow/config_rev4.mk``. The testbench runs at 8.0 ns, and the workload's cycle figures do not change: an object every 8 cycles, 19 cycles to the last window write, 6 from marker to first request, and 280 cycles for the worst event against the 312 of 400 kHz.
+
+Paths at 8.0 ns
+~~~~~~~~~~~~~~~
+
+Before the first run we timed revision 3's routed database at 8.0 ns with sign-off's extraction at slow (``make speed-paths``, committed as ``runs/2026-12-27-rev4-paths-rev3-at-8ns.rst``). Fourteen endpoints fail, and 417 lie within 0.4 ns. Grouped by the logic that they cross:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - endpoints failing (within 0.4 ns)
+     - worst (ns)
+     - what limits it
+     - fix
+   * - compactor head pointer to its output word
+     - 10 (30)
+     - -0.387
+     - Logic depth behind fanout: the 2-bit head pointer selects the head and next entries' window flags in every slot, through four levels of fanout buffers (1.0 ns), ahead of two 16-bit lowest-bit searches and a 16:1 field select (23 to 31 cells, 7.1 ns of cells). The last three cells are size-1 gates with 0.6 to 0.96 ns of slew.
+     - RTL: the search starts at flop copies of the head and next entries' flags, loaded with what the slots hold after each cycle's update (``eco/rev4_compactor.patch``), no cycle added. Expected 1 to 1.5 ns; a stand-alone synthesis with the flow's script moved the output word from +0.54 to +2.12 ns by placement estimate.
+   * - bank merge loop to the window SRAM's write data
+     - 2 (6)
+     - -0.207
+     - Hold cells on a setup path: nine delay cells (6 ns) that hold repair put on the SRAM's data inputs, whose hold at slow is up to 1.0 ns, while the SRAM's clock pin arrived 0.2 ns after the registers that feed it.
+     - Tree: each SRAM clock pin one level up (``SRAM_CLOCK_UP``), so that the inputs need less hold delay and the read path, 6.6 ns from clock to output at slow, gains the same time.
+   * - bank merge select to its bypass word
+     - 1 (23)
+     - -0.050
+     - Logic depth: the merge loop's ten 7-bit compares and two 8-bit sums in one cycle, 35 cells.
+     - Repair at 8.0 ns sizes it; no RTL change, since the loop is one cycle by design and missed by 50 ps.
+   * - expander group start to the chain-half clock gate enables
+     - 1 (22)
+     - -0.009
+     - Clock arrival: the gates sit above their leaves, so their clock pins arrive 1.05 ns before the launching register's.
+     - Repair at 8.0 ns (the enable's fanout buffers are size 1 and 2).
+   * - window SRAM read data to the bank's read word
+     - 0 (200)
+     - +0.078
+     - The SRAM's 6.6 ns clock to output at slow, and its clock pin after its registers'.
+     - SRAM clock one level up, as above.
+
+Estimates that hold after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's estimates at global route did not hold through detailed routing. On revision 3's run the global route read +0.752 ns at the registered idle flag where the routed database read -0.571 ns once extracted, and over the extraction's 1,230 worst endpoints the change from estimate to extraction spread from -1.32 to +0.79 ns (``make grt-compare``, each endpoint timed from the same startpoint). The split of each path's change showed the cause in the cells: up to 1.45 ns more cell delay on one path, in size-1 gates driving long wires, while the wires' own delay changed by less than 0.1 ns. The platform's layer values, which the estimates take, are far from sign-off's extraction. Fitted by least squares to the extraction of revision 3's 20,920 signal nets of 20 um or more (``scripts/rc_fit.py``), they compare as follows at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - wire (mm)
+     - estimate, fF/um
+     - extraction, fF/um
+     - estimate, ohm/um
+     - extraction, ohm/um
+   * - Metal2
+     - 776
+     - 0.189
+     - 0.168
+     - 2.54
+     - 0.43
+   * - Metal3
+     - 1,259
+     - 0.205
+     - 0.158
+     - 1.54
+     - 0.44
+   * - Metal4
+     - 824
+     - 0.186
+     - 0.166
+     - 0.63
+     - 0.43
+   * - Metal5
+     - 534
+     - 0.096
+     - 0.169
+     - 0.68
+     - 0.44
+
+A long net on Metal5 was estimated at little more than half its capacitance, so the repairs left small drivers on it, and resistance on Metal2 and Metal3 was estimated at four to six times its value, which made the clock tree's estimated arrivals 0.25 to 0.35 ns late at both ends of a path. Revision 4's estimates take the fitted values for each corner (``flow/rc_fitted.tcl``, written by ``make rc-fit`` from revision 3's sign-off extraction, 16% mean error in capacitance and 0.3% in resistance per net), and revision 1's settings keep the platform's. On the same routed run the fitted estimate comes much closer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, estimate
+     - worst estimated (ns)
+     - worst extracted (ns)
+     - mean change (ns)
+     - change, worst to best (ns)
+   * - run A, platform values
+     - -0.608
+     - -0.466
+     - +0.142
+     - -1.223 to +1.194
+   * - run A, fitted values
+     - -0.022
+     - -0.466
+     - +0.000
+     - -0.618 to +0.528
+   * - run B, platform values
+     - -0.817
+     - -0.014
+     - +0.179
+     - -0.320 to +1.059
+   * - run B, fitted values
+     - +0.016
+     - -0.014
+     - +0.088
+     - -0.407 to +0.486
+
+Run A is revision 4's first routed run, without the RTL change, and run B the run with it. Each row times the extraction's 1,234 worst endpoints of that run's routed database, before the timing ECO, against the same run's global route estimated again with the values named. What remains after the fit is net by net: single weak cells on loads that the router's wires make up to a third larger than the guides did. Every endpoint of run A that failed once routed had been estimated at +0.240 ns or less, but a setup margin of 0.25 ns on the repairs before routing did not help, because they found nothing more to mend on those paths (run C read -0.056 ns once routed against run B's -0.014), so revision 4 keeps revision 1's margin of 0.05 ns.
+
+Hold cells and antenna rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most of the delay cells serve the SRAMs' inputs, whose hold at slow is up to 1.0 ns (0.4 ns at fast), and on their registers' leaf the SRAM clock pins arrived last of all core clock pins, 2.73 to 3.07 ns against the registers' 2.12 to 2.64 ns at slow by estimate. Delay cells there also sit on paths that setup needs, such as the merge loop's write data. Revision 4 hangs each SRAM clock pin on its leaf's parent, one level up (``SRAM_CLOCK_UP`` in ``flow/cts_post.tcl``), which clocks the SRAMs with their registers, and the tree's hold repair then took 1,670 cells against 1,828. The clock-pair report (``make hold-kinds``) names the kind of each cell's worst hold path: scan shift (a flop's output into the next scan input), an SRAM input, or a functional path between registers, with the clocks at both ends. Scan shift takes a further 350 or so, where the chain passes between leaves whose arrivals differ. The chains are stitched by location before the tree is built, and ordering them by clock arrival is left open.
+
+Detailed routing on revision 1 took four rounds of antenna repair after its first pass (16, 3, 3 and 1 violations), each a further detailed route. The nets that took diodes there, against the global route's database (``flow/antenna_nets.tcl``), were long wires on Metal2 and Metal3 that the global route's own antenna repair had judged within the ratio, and on revision 3 seven of its 33 were wires of 400 to 600 um from a tie cell to an SRAM's test pin or a flop's reset pin. The floorplan gives each tied pin its own tie cell before anything is placed, and global placement left some of them far from their pins. Revision 4 moves every tie cell beside its pin after global placement (``flow/tie_cells.tcl``), and from run A to run B, which also took the RTL change and the SRAM clocks, the global route's diodes fell from 439 to 213 and detailed routing went from four repair rounds to two and from 27 to 20 minutes. A ratio margin of 30% on the global route's repair found no net to mend, so the remaining long Metal2 and Metal3 wires stay as the cause of the two rounds.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit dbc5b88, whose last change registered the pipeline idle flag after the first clock tree's timing report. The outline is fixed with it: die 2801.28 x 1878.66 um (5.263 mm2), core 2781.12 x 1855.98 um at (10.08, 11.34). From here on an RTL change needs a reason from a report, a review or a failing test, and the misses of the routed design are answered in the layout and by the timing ECO.
+The RTL is frozen at commit dbc5b88, whose last change registered the pipeline idle flag after the first clock tree's timing report. The outline is fixed with it: die 2801.28 x 1878.66 um (5.263 mm2), core 2781.12 x 1855.98 um at (10.08, 11.34). From here on an RTL change needs a reason from a report, a review or a failing test, and the misses of the routed design are answered in the layout and by the timing ECO. The frozen RTL itself has not changed since. Later revisions change a patched copy: change A and change B for the respins, revision 3's clock gates for power, and revision 4's compactor copies, whose reason is the timing report at 8.0 ns (section Revision 4, the 125 MHz grade) and whose review is R27 to R32.
