@@ -236,7 +236,8 @@ proc release_ruled_wires { cells nets } {
 }
 
 # Revision 4 (ECO_LAID_AGAIN_FREE) holds no ruled wire that this ECO has laid again. Held in a later route,
-# such a wire stopped revision 4's router with DRT-0053 (a shape whose net it could not find).
+# such a wire stopped revision 4's router with DRT-0053 (a shape whose net it could not find), and so
+# did the other held wires in the route after antenna diodes, which therefore holds none.
 proc eco_laid_again { names } {
   if { [info exists ::env(ECO_LAID_AGAIN_FREE)] && $::env(ECO_LAID_AGAIN_FREE) } {
     lappend ::eco_laid_again {*}$names
@@ -346,8 +347,12 @@ proc repair_antennas_ruled { route_args report rounds } {
       global_route -end_incremental
       eco_laid_again $changed
       puts "ECO: [llength $changed] ruled nets took diodes and are laid again at their rule: $changed"
+      # With any ruled wire held, the route after the diodes stopped with DRT-0053 on revision 4, so it
+      # runs on the wires as they are, and the open-net stage lays again any ruled net left in part.
+      detailed_route {*}$route_args
+    } else {
+      route_ruled $route_args $report
     }
-    route_ruled $route_args $report
     incr round
   }
 }
