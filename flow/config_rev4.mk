@@ -52,8 +52,3 @@ export SRAM_CLOCK_UP = 1
 # had been estimated at +0.240 ns or less at global route (make grt-compare, run record revision-4). A
 # margin of 0.25 ns on this revision's settings gave -0.056 ns once routed against -0.014 with 0.05
 # (runs C and B), since the repairs found nothing more to mend on those paths, so the margin stays.
-
-# Timing ECO: a ruled wire that the ECO lays again is not held in its later routes, and a ruled net that
-# takes an antenna diode gets a new global route first (eco_common.tcl). Both stopped revision 4's router
-# on runs B and D, with DRT-0053 and DRT-0218.
-export ECO_LAID_AGAIN_FREE = 1

@@ -75,9 +75,6 @@ proc buffer_at_pin { pin name } {
 proc hold_ruled_wires { } {
   set held {}
   foreach net [[ord::get_db_block] getNets] {
-    if { [info exists ::eco_laid_again] && [lsearch -exact $::eco_laid_again [$net getName]] >= 0 } {
-      continue
-    }
     if { [$net getNonDefaultRule] != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
       lappend held [hold_wire $net]
     }
@@ -232,33 +229,6 @@ proc release_ruled_wires { cells nets } {
   }
   release_wires $released
   puts "ECO: [llength $released] ruled nets near the change laid again at their rule: $released"
-  eco_laid_again $released
-}
-
-# Nets that the router names with a message id in this session's log
-proc router_named_nets { id } {
-  set names {}
-  set stem [expr { [info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_0_eco" }]
-  set log [file join $::env(LOG_DIR) $stem.log]
-  if { [file exists $log] } {
-    set f [open $log]
-    foreach line [split [read $f] "\n"] {
-      if { [regexp "$id\\\].* for net (\\S+)\$" $line -> name] } {
-        lappend names $name
-      }
-    }
-    close $f
-  }
-  return [lsort -unique $names]
-}
-
-# Revision 4 (ECO_LAID_AGAIN_FREE) holds no ruled wire that this ECO has laid again. Held in a later route,
-# such a wire stopped revision 4's router with DRT-0053 (a shape whose net it could not find), and so
-# did the other held wires in the route after antenna diodes, which therefore holds none.
-proc eco_laid_again { names } {
-  if { [info exists ::env(ECO_LAID_AGAIN_FREE)] && $::env(ECO_LAID_AGAIN_FREE) } {
-    lappend ::eco_laid_again {*}$names
-  }
 }
 
 proc index_box { boxes_name tile layer x1 y1 x2 y2 } {
@@ -339,18 +309,12 @@ proc route_ruled { route_args report } {
 # and is laid again at its rule, since a held wire cannot reach the diode.
 proc repair_antennas_ruled { route_args report rounds } {
   set round 0
-  set free [expr { [info exists ::env(ECO_LAID_AGAIN_FREE)] && $::env(ECO_LAID_AGAIN_FREE) }]
   while { [check_antennas] && $round < $rounds } {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
       if { [$net getNonDefaultRule] != "NULL" } {
         dict set pins [$net getName] [net_pins $net]
       }
-    }
-    # With ECO_LAID_AGAIN_FREE a ruled net that gains a diode is laid again from a new global route: on
-    # revision 4 the router stopped on clk_link, whose old guide did not reach its diode (DRT-0218).
-    if { $free } {
-      global_route -start_incremental
     }
     repair_antennas
     set changed {}
@@ -360,30 +324,7 @@ proc repair_antennas_ruled { route_args report rounds } {
       }
     }
     release_wires $changed
-    if { $free } {
-      global_route -end_incremental
-      eco_laid_again $changed
-      puts "ECO: [llength $changed] ruled nets took diodes and are laid again at their rule: $changed"
-      # With any ruled wire held, the route after the diodes stopped with DRT-0053 on revision 4, so it
-      # runs on the wires as they are, and the open-net stage lays again any ruled net left in part. Where
-      # the router then finds a net whose guide no longer meets its wire (DRT-0218, on clock port and
-      # trunk nets), those nets lose their wires and get a new global route, and the route runs again.
-      set tries 0
-      while { [catch { detailed_route {*}$route_args } message] } {
-        set names [router_named_nets DRT-0218]
-        incr tries
-        if { $tries > 2 || [llength $names] == 0 } {
-          error $message
-        }
-        puts "ECO: the antenna route stopped ($message), [llength $names] nets laid again from a new global route: $names"
-        global_route -start_incremental
-        release_wires $names
-        global_route -end_incremental
-        eco_laid_again $names
-      }
-    } else {
-      route_ruled $route_args $report
-    }
+    route_ruled $route_args $report
     incr round
   }
 }
