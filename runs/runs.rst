@@ -316,3 +316,43 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations, no open, DRC (862 rules) and LVS clean, XORs through Cont empty
      - 732,259 and 705,255
      - 2026-12-27-release-1.1
+   * - revision 4, run A: revision 3's RTL at 8.0 ns, fitted wire values
+     - 56fcd35's settings, working build, 8 threads
+     - flow, timing ECO: not closed (-0.163 ns after it)
+     - -0.466 (ECO's extraction, before the ECO)
+     - -3.385
+     - -0.036 at fast, before the ECO
+     - none
+     - 0 router violations; DRC and LVS not run
+     - not noted
+     - 2026-12-27-revision-4
+   * - revision 4, run B: compactor change, tie cells, SRAM clocks one level up
+     - dd4e227's settings, working build, 5 and 6 threads
+     - flow to routing; timing ECO stopped by the router (DRT-0053, DRT-0218)
+     - -0.014 (ECO's extraction, before the ECO)
+     - -0.014
+     - +0.009 at fast, before the ECO
+     - none
+     - 0 router violations; DRC and LVS not run
+     - not noted
+     - 2026-12-27-revision-4
+   * - revision 4, run C: run B with a setup margin of 0.25 ns before routing
+     - run B's placement, working build, 4 and 6 threads
+     - flow to routing; partial sign-off before the ECO (power 26.09 mW, IR passed); timing ECO through its routes, stopped before its repairs
+     - -0.056 (ECO's extraction, before the ECO)
+     - -0.056
+     - +0.004 at fast, before the ECO
+     - none
+     - 0 router violations; DRC and LVS not run
+     - 709,380 (sign-off placement, before the ECO)
+     - 2026-12-27-revision-4
+   * - revision 4, run D: run B's settings from the sources
+     - d144888's settings, working build, 6 threads
+     - flow to routing, the same databases as run B through the tree; timing ECO stopped by the router (DRT-0053, DRT-0218) in each variant tried
+     - -0.014 (ECO's extraction, before the ECO)
+     - -0.014
+     - +0.009 at fast, before the ECO
+     - none
+     - 0 router violations; DRC and LVS not run
+     - not noted
+     - 2026-12-27-revision-4

@@ -1,12 +1,14 @@
 # Coboconk-RRG
 
-Coboconk-RRG is the region request generator of a collider timing-layer trigger ASIC. It takes trigger objects on a 64-bit valid/ready stream, looks up the detector modules that each object's position bin covers, computes a time window for every module in eight window lanes, and merges the windows into eight two-port window banks. An end-of-event marker starts a sweep of the banks in readout-chain order, and the requests go through a dual-clock FIFO to the readout-request link. The block is one flat level, `coboconk_rrg`, in IHP SG13G2 at 117.5 MHz, with 14 SRAMs and about 43,000 placed cells.
+Coboconk-RRG is the region request generator of a collider timing-layer trigger ASIC. It takes trigger objects on a 64-bit valid/ready stream, looks up the detector modules that each object's position bin covers, computes a time window for every module in eight window lanes, and merges the windows into eight two-port window banks. An end-of-event marker starts a sweep of the banks in readout-chain order, and the requests go through a dual-clock FIFO to the readout-request link. The block is one flat level, `coboconk_rrg`, in IHP SG13G2 at 117.5 MHz, with 14 SRAMs and about 43,000 placed cells. A 125 MHz grade, revision 4, is routed but not yet signed off.
 
 ![routed layout of revision 3 in the release 1.1 run](runs/2026-12-27-release-1.1.png)
 
-**Release 1.1** is the clean-checkout `make signoff` of commit 5b68039 (tag `release-1.1`, on the commit that adds its record and the CI run under Building and testing; later commits change documents only). From an empty build folder it rebuilt every revision from the RTL in 3 hours 6 minutes on the 15-core machine, with 8 threads for revision 1, 7 for revision 3 and 4 for each respin (record release-1.1 in runs/): revision 1 (the base), revision 2 (the metal-only respin with change A), revision 2 with change B and revision 3 (the full-mask revision for power) each gave SIGNOFF PASS under its own configuration (31, 32, 32 and 31 checks passed) with `record` compared against runs/signoff.csv and the kit's maximal DRC deck (862 rules, no marker), every project check passed, the layer XORs through Cont of both respins against revision 1 are empty, and the hand-off views of all four were built and checked. `signoff run --release` then gave SIGNOFF PASS on each of the four configurations, with nothing left unrun. Every routed database of the run is the same file as that of the run which recorded its row in runs/signoff.csv.
+**Release 1.1** is the clean-checkout `make signoff` of commit 5b68039, whose record and README were committed in 5d13759 and de6f4ea. From an empty build folder it rebuilt every revision from the RTL in 3 hours 6 minutes on the 15-core machine, with 8 threads for revision 1, 7 for revision 3 and 4 for each respin (record release-1.1 in runs/): revision 1 (the base), revision 2 (the metal-only respin with change A), revision 2 with change B and revision 3 (the full-mask revision for power) each gave SIGNOFF PASS under its own configuration (31, 32, 32 and 31 checks passed) with `record` compared against runs/signoff.csv and the kit's maximal DRC deck (862 rules, no marker), every project check passed, the layer XORs through Cont of both respins against revision 1 are empty, and the hand-off views of all four were built and checked. `signoff run --release` then gave SIGNOFF PASS on each of the four configurations, with nothing left unrun. Every routed database of the run is the same file as that of the run which recorded its row in runs/signoff.csv.
 
 **Revision 3** takes revision 2's function (change A) with 38 clock gates added in the RTL (`eco/rev3_clock_gates.patch`) and a clock tree built for power, and drops into revision 1's place on the chip: the same die, pins and supply straps (its LEF is checked against revision 1's). Its workload power at typical is 24.44 mW against 34.41 mW for revision 1 (-29%; the target is at most 27.5 mW, `signoff/coboconk_rrg_rev3.limits.toml`). Change B is not in revision 3: it stays a metal-only option while it awaits the trigger group's approval, signed off and handed off as revision 2 with change B, and for revision 3 left to its spares (its spare map lists them; change B has not been built on them).
+
+**Revision 4** is the 125 MHz speed grade: revision 3's function at an 8.0 ns core clock and a 16.0 ns control clock, as a new mask set in revision 1's place on the chip, with its own configuration (`signoff/coboconk_rrg_rev4.toml` with the locked limits `signoff/coboconk_rrg_rev4.limits.toml`, `flow/config_rev4.mk`, `constraints/coboconk_rrg_rev4_func.sdc`) and one RTL change on a patched copy, the compactor's head and next copies (`eco/rev4_compactor.patch`, review R27 to R32). It is not signed off. Its routed database (run D of record revision-4, commit d144888's settings) reads -0.014 ns of setup at slow and +0.009 ns of hold at fast with the ECO's extraction before the timing ECO, where revision 3's database timed at 8.0 ns failed by -0.387 ns; but the timing ECO stops in the route after its antenna diodes, on router errors (DRT-0053 and DRT-0218) that no variant tried got past. A partial sign-off of an earlier routed run without its ECO gave 26.09 mW of workload power at 125 MHz against the limit of 27.5 mW. Its bench passes at 8.0 ns with the same cycle figures. Release 1.2, the one clean `make signoff` of all five revisions, has not been run.
 
 **Release 1.0** was the clean-checkout `make signoff` of commit 3249a77 (record release-1.0), which signed off revisions 1, 2 and 2 with change B with the kit's smaller deck. Release 1.1 rebuilt those three with the same settings; their databases and figures are unchanged.
 
@@ -46,13 +48,15 @@ Cell count: the size check counts 26,236 logic cells without buffers and ties at
 
 ## What is closed and what is open
 
-RTL freeze: the RTL was frozen at commit dbc5b88. From there on an RTL change needs a reason from a report, a review or a failing test; none was made since.
+RTL freeze: the RTL was frozen at commit dbc5b88. From there on an RTL change needs a reason from a report, a review or a failing test. The frozen files are unchanged; the revisions change patched copies (change A, change B, revision 3's clock gates, revision 4's compactor copies).
 
-Closed: the interface specification, the plan and its review table (R1 to R26, R20 to R24 for change B and R25 and R26 for revision 3's clock gates), the RTL of every unit at full size, the self-checking testbench with its reference model (12 runs), coverage and mutants, equivalence of the final netlist with the synthesis netlist and the RTL, the gate-level bench on both netlists, the functional and scan constraints, the floorplan with middle rows, pins, power grid, scan replacement and stitching, routing with no router violation, antennas, LVS, DRC, static IR drop, clock-domain crossings, and the project's checks of the targets that sign-off does not measure.
+Closed: the interface specification, the plan and its review table (R1 to R32, R20 to R24 for change B, R25 and R26 for revision 3's clock gates and R27 to R32 for revision 4's compactor change), the RTL of every unit at full size, the self-checking testbench with its reference model (12 runs), coverage and mutants, equivalence of the final netlist with the synthesis netlist and the RTL, the gate-level bench on both netlists, the functional and scan constraints, the floorplan with middle rows, pins, power grid, scan replacement and stitching, routing with no router violation, antennas, LVS, DRC, static IR drop, clock-domain crossings, and the project's checks of the targets that sign-off does not measure.
 
 Closed for release 1.0: the spare share, sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.459 ns at slow against the 0.595 ns of an earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; the double-width rule on the clock trunk nets, held through the timing ECO, its repairs and both respins (record eco-open-trunks); `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; change B's specification, review (R20 to R24), patches and script; and the release run itself: one clean-checkout `make signoff` of 3249a77 that signed off all three revisions with every project check passing and built and checked their views, and `signoff run --release` with SIGNOFF PASS on each configuration (record release-1.0).
 
 Closed for release 1.1: revision 3, signed off in the release run at every target, 24.44 mW included, with its own configuration (`signoff/coboconk_rrg_rev3.toml`), its views and the drop-in check of its LEF against revision 1's, which fails on a moved pin; the workload power breakdown by tree level and buffer size, clock gate, unit and SRAM port (runs/2026-12-27-power-breakdown.rst for revision 1, runs/2026-12-27-power-breakdown-rev3.rst for revision 3); the reasons for `ABC_AREA = 1` and `GPL_TIMING_DRIVEN = 0`, written beside them in flow/config_rev3.mk; the kit's maximal DRC deck in every configuration's sign-off, with no marker on any of the four GDS; and the release run itself (record release-1.1). signoff/pending is empty.
+
+In progress for revision 4 (records revision-4, rev4-paths-rev3-at-8ns, rev4-paths-routed and rev4-grt-compare): the limits copied and checked by the lock; its functional SDC written from revision 1's by `scripts/speed_grade_sdc.py`, with a CI check that it is what the script writes, and that check's failure on a changed revision 1 SDC; a `design.json` copy with the 8.0 and 16.0 ns clocks, so that its bench, coverage and mutants run at 125 MHz (they pass: interval 8, object latency 19, marker 6, event 280 cycles against 312; 28 of 30 mutants); the path groups of revision 3's database at 8.0 ns with what limits each and its fix (plan, section Revision 4); `ABC_AREA = 0` and `GPL_TIMING_DRIVEN = 0` judged at 8.0 ns; wire estimates fitted to sign-off's extraction (`flow/rc_fitted.tcl` by `make rc-fit`), which brought the global route's estimate of run B's worst slack to +0.016 ns against -0.014 ns routed, where the platform's values read -0.817 ns; the SRAM clock pins one level up the tree (1,674 delay cells from the tree's hold repair against 1,828); tie cells beside their pins (the global route's antenna diodes from 439 to 213, detailed routing from four antenna rounds to two). Open for revision 4: its timing ECO, and so its sign-off, record row, views and LEF check; `make signoff` does not build it yet; the scan shift's hold cells (the chains are stitched before the tree); the two remaining antenna rounds on long Metal2 and Metal3 wires.
 
 Open: change B is ready and signed off, and waits only for the trigger group's approval. The views check allows the stand-alone SDC 0.1 ps against the project's constraints: in earlier runs the timer read the same scan-mode endpoint of the same database 1 fs apart in one run and 36 fs in another, and the cause was not traced; in the release 1.1 run the largest difference was 8 fs (record clean-signoff, record release-1.1). Revision 3's row in runs/signoff.csv was written by a partial sign-off of run 4 (`--record --only bench,size,placement,routing,power,slack,exceptions,constrained`, the checks that give the 19 recorded figures); the release run's whole sign-off of the same database then matched all 21 items of `record`. The exit status of the release run's `make signoff` was not captured, since it ran detached; its log has no make error line (record release-1.1).
 
@@ -64,7 +68,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of revisions 1 and 3, the flow through global placement with its checks, the early sign-off of the placed database, the floorplan, scan, four-state and test-mode checks of both, and their failures on bad inputs |
+| `make ci` | the test command: bench, coverage and mutants of revisions 1, 3 and 4 (revision 4 at 8.0 ns), the check of revision 4's generated SDC, the flow through global placement with its checks, the early sign-off of the placed database, the floorplan, scan, four-state and test-mode checks of both, and their failures on bad inputs |
 | `make place`, `make cts`, `make route`, `make final` | the flow stage by stage (results in build/flow) |
 | `make eco` | the timing ECO on the routed database, the open-net stage, and the repairs after the last route (`make eco-repair`), written as the variant `eco` |
 | `make signoff` | every revision from the sources, in two branches: the flow to GDS and the timing ECO of revision 1, then `signoff run signoff/coboconk_rrg.toml` in both modes on the ECO's database with the project's checks and their failing cases beside the respins of revision 2 and of revision 2 with change B, each with its XOR, gate count and sign-off under its own configuration; beside that branch, revision 3's flow, ECO and sign-off with its checks; then the views of all four and the drop-in check of revision 3's LEF; record compares with runs/signoff.csv. Thread counts: NUM_CORES (revision 1), REV3_CORES, RESPIN_CORES |
@@ -76,6 +80,9 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make rev3-rtl`, `make rev3-place`, `make rev3-cts`, `make rev3-route`, `make rev3-final`, `make rev3-eco` | revision 3: the RTL with change A and its clock gates (a copy in build/rev3), and its flow stage by stage with its own settings (flow/config_rev3.mk), to the timing ECO |
 | `make rev3-signoff`, `make rev3-signoff-record`, `make rev3-views` | sign-off of revision 3 with the project's checks on its database and RTL, the recording of its figures, and its views with the drop-in check of its LEF against revision 1's and that check's failure on a moved pin |
 | `make rev3-function`, `make rev3-rtl-checks` | revision 3's bench, coverage and mutants, and its four-state and test-mode checks (83 clock gates), as CI runs them |
+| `make rev4-rtl`, `make rev4-place`, `make rev4-cts`, `make rev4-globalroute`, `make rev4-route`, `make rev4-eco` | revision 4: revision 3's RTL with the compactor patch (a copy in build/rev4, with a design.json at 8.0 and 16.0 ns), and its flow stage by stage with its own settings (flow/config_rev4.mk), at REV4_CORES threads (6 for its runs) |
+| `make rev4-signoff`, `make rev4-signoff-record`, `make rev4-views`, `make rev4-function`, `make rev4-rtl-checks`, `make rev4-sdc-check` | sign-off of revision 4 with the project's checks, the recording of its figures, its views with the drop-in check, its bench at 8.0 ns, its four-state and test-mode checks, and the check of its generated SDC |
+| `make speed-paths`, `make grt-compare`, `make rc-fit`, `make hold-kinds`, `make rev4-antenna-nets` | setup endpoints of a routed database at another SDC grouped by logic; the global-route estimate against extraction, endpoint by endpoint; the wire values fitted to an extraction; delay cells by the kind of their hold path; the nets that took diodes in detailed routing |
 | `make power-breakdown`, `make power-estimate` | the workload power by clock-tree level and size, clock gate, unit and SRAM port from a sign-off run's power check, and the same breakdown by estimate for an unrouted database (POWER_ODB) |
 
 CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit 5d13759, the commit of release 1.1's record, it passed its five steps, revision 3's function and RTL checks among them, in about 10 minutes with an empty HOME in a fresh clone. `make signoff` runs outside CI. The release 1.1 run (the clean-checkout `make signoff NUM_CORES=8 REV3_CORES=7 RESPIN_CORES=4` of 5b68039) took 3 hours 6 minutes on 15 cores: the flows of revisions 1 and 3 side by side in 55 minutes, their timing ECOs in 24 and 28 minutes, their sign-offs in 49 minutes each (the maximal deck about 2,900 s of it) beside the respins of revision 2 and of revision 2 with change B and their sign-offs (71 minutes each, two at a time), then the views of all four and the LEF check (20 minutes). Beside it, `signoff run --release -j 3` on each configuration took 25 to 28 minutes.
