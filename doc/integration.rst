@@ -203,6 +203,36 @@ Revision 3 is a full-mask revision with revision 2's function, built for lower p
      - 0.269 ns
      - 0.277 ns
 
+Revision 4
+----------
+
+Revision 4 is the 125 MHz speed grade of revision 3: the same function, die, pin names, sides, layers and positions and TopMetal1 straps as revision 1, so that the chip can take either grade in the same place. It is not yet signed off and has no views; what follows is what changes for the chip, with figures from its routed runs before their timing ECO (record revision-4), which the signed-off database will replace.
+
+- Clock periods. ``clk_core`` at 8.0 ns (125 MHz) with 0.24 ns of setup uncertainty, and ``clk_ctrl`` at 16.0 ns, still the core clock divided by two with its rising edge on every second core edge. ``clk_link``, scan shift at 25 MHz and the 0.10 ns allowance between the ``clk_core`` and ``clk_ctrl`` ports do not change. The port budgets are the same in nanoseconds as revision 1's (``obj_*`` 3.8 ns, ``s_axi_*`` 8.5 ns, ``req_*`` 5.0 ns), so each neighbour keeps its own timing; inside the block the trigger port then leaves 8.0 - 3.8 - 0.24 = 3.96 ns on each side.
+- Cycle figures. The same as every revision at 125 MHz: an object every 8 cycles (64 ns), 19 cycles to the last window write (152 ns), 6 from marker to first request, and at most 280 cycles (2.24 us) for the worst event, within 400 kHz.
+- Power and supply current. The workload power at typical was 26.09 mW at 125 MHz on run C's routed database before its ECO, about 21.7 mA on each of VDD and VSS at 1.20 V, against revision 3's 24.44 mW at 117.5 MHz. The limit is 27.5 mW.
+- Clock latency. The tree is revision 4's own, and the mean arrival at the port registers from each clock port was as below on run C before its ECO.
+
+.. list-table:: Mean clock arrival at the port registers, from the port (run C before its ECO, functional mode)
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``
+     - 2.100 ns
+     - 1.353 ns
+     - 0.934 ns
+   * - ``clk_ctrl``
+     - 1.987 ns
+     - 1.219 ns
+     - 0.789 ns
+   * - ``clk_link``
+     - 0.511 ns
+     - 0.325 ns
+     - 0.220 ns
+
 Hand-off views
 --------------
 
