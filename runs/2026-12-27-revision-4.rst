@@ -145,13 +145,18 @@ leaves among them. Its first route passes with the other 40 ruled wires held. Th
 that this route leaves then stopped the router in each way tried: with the ruled wires held, DRT-0053 (a
 shape whose net it could not find); with every ruled net's wire removed, or none held, DRT-0218 (a guide
 that no longer meets its net) on ``clk_link``, one of its leaves and ``clk_ctrl``, also after those nets'
-wires were removed and the global route given their pins again. Revision 1's and revision 3's ECOs never
-reached these paths, and they run as before (``ECO_LAID_AGAIN_FREE`` is revision 4's alone).
+wires were removed and the global route given their pins again. A fifth variant, in which every ruled
+net lost its wire and guides after the diodes and was routed again from a new global route with nothing
+held, got through: no open net was left, but the trunks laid anew moved the clock arrivals, and setup at
+slow fell from -0.014 to -0.376 ns (total -6.053), with -0.025 ns of hold at fast before the repair stage.
+Revision 1's and revision 3's ECOs never reached these paths.
 
-Run C's ECO used one of these variants (every ruled net's wire removed after the diodes) and got through
-its routes, to +0.077 ns of setup at slow and -0.010 ns of hold at fast before its repair stage, which was
-stopped, since run C's setup margin was not kept. None of the variants is kept in the flow: each stopped the
-router on run D, and the ECO script is as released.
+Run C's ECO used one of these variants (every ruled net's wire removed after the diodes, old guides kept)
+and got through its routes, to +0.077 ns of setup at slow and -0.010 ns of hold at fast before its repair
+stage, which was stopped, since run C's setup margin was not kept; on runs B and D the same variant stopped
+with DRT-0218. None of the variants is kept in the flow, and the ECO script is as released. The next step
+is to keep the trunk nets near the change where they are (the ECO lays 13 of them again, ``clk_core``'s
+root among them, and their new wires carry 20 antenna violations), rather than to lay them again.
 
 Partial sign-off of run C
 -------------------------
