@@ -8,7 +8,7 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 **Revision 3** takes revision 2's function (change A) with 38 clock gates added in the RTL (`eco/rev3_clock_gates.patch`) and a clock tree built for power, and drops into revision 1's place on the chip: the same die, pins and supply straps (its LEF is checked against revision 1's). Its workload power at typical is 24.44 mW against 34.41 mW for revision 1 (-29%; the target is at most 27.5 mW, `signoff/coboconk_rrg_rev3.limits.toml`). Change B is not in revision 3: it stays a metal-only option while it awaits the trigger group's approval, signed off and handed off as revision 2 with change B, and for revision 3 left to its spares (its spare map lists them; change B has not been built on them).
 
-**Revision 4** is the 125 MHz speed grade: revision 3's function at an 8.0 ns core clock and a 16.0 ns control clock, as a new mask set in revision 1's place on the chip, with its own configuration (`signoff/coboconk_rrg_rev4.toml` with the locked limits `signoff/coboconk_rrg_rev4.limits.toml`, `flow/config_rev4.mk`, `constraints/coboconk_rrg_rev4_func.sdc`) and one RTL change on a patched copy, the compactor's head and next copies (`eco/rev4_compactor.patch`, review R27 to R32). It is not signed off. Its routed database (run D of record revision-4, commit d144888's settings) reads -0.014 ns of setup at slow and +0.009 ns of hold at fast with the ECO's extraction before the timing ECO, where revision 3's database timed at 8.0 ns failed by -0.387 ns; but the timing ECO stops in the route after its antenna diodes, on router errors (DRT-0053 and DRT-0218) that no variant tried got past. A partial sign-off of an earlier routed run without its ECO gave 26.09 mW of workload power at 125 MHz against the limit of 27.5 mW. Its bench passes at 8.0 ns with the same cycle figures. Release 1.2, the one clean `make signoff` of all five revisions, has not been run.
+**Revision 4** is the 125 MHz speed grade: revision 3's function at an 8.0 ns core clock and a 16.0 ns control clock, as a new mask set in revision 1's place on the chip, with its own configuration (`signoff/coboconk_rrg_rev4.toml` with the locked limits `signoff/coboconk_rrg_rev4.limits.toml`, `flow/config_rev4.mk`, `constraints/coboconk_rrg_rev4_func.sdc`) and one RTL change on a patched copy, the compactor's head and next copies (`eco/rev4_compactor.patch`, review R27 to R32). It is not signed off. Its routed database (run D of record revision-4, commit d144888's settings) reads -0.014 ns of setup at slow and +0.009 ns of hold at fast with the ECO's extraction before the timing ECO, where revision 3's database timed at 8.0 ns failed by -0.387 ns; but the timing ECO stops in the route after its antenna diodes, on router errors (DRT-0053 and DRT-0218). Of the five variants tried, the one that got through laid every clock trunk again and lost 0.36 ns of setup, so none is kept. A partial sign-off of an earlier routed run without its ECO gave 26.09 mW of workload power at 125 MHz against the limit of 27.5 mW. Its bench passes at 8.0 ns with the same cycle figures. Release 1.2, the one clean `make signoff` of all five revisions, has not been run.
 
 **Release 1.0** was the clean-checkout `make signoff` of commit 3249a77 (record release-1.0), which signed off revisions 1, 2 and 2 with change B with the kit's smaller deck. Release 1.1 rebuilt those three with the same settings; their databases and figures are unchanged.
 
@@ -85,7 +85,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make speed-paths`, `make grt-compare`, `make rc-fit`, `make hold-kinds`, `make rev4-antenna-nets` | setup endpoints of a routed database at another SDC grouped by logic; the global-route estimate against extraction, endpoint by endpoint; the wire values fitted to an extraction; delay cells by the kind of their hold path; the nets that took diodes in detailed routing |
 | `make power-breakdown`, `make power-estimate` | the workload power by clock-tree level and size, clock gate, unit and SRAM port from a sign-off run's power check, and the same breakdown by estimate for an unrouted database (POWER_ODB) |
 
-CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit 5d13759, the commit of release 1.1's record, it passed its five steps, revision 3's function and RTL checks among them, in about 10 minutes with an empty HOME in a fresh clone. `make signoff` runs outside CI. The release 1.1 run (the clean-checkout `make signoff NUM_CORES=8 REV3_CORES=7 RESPIN_CORES=4` of 5b68039) took 3 hours 6 minutes on 15 cores: the flows of revisions 1 and 3 side by side in 55 minutes, their timing ECOs in 24 and 28 minutes, their sign-offs in 49 minutes each (the maximal deck about 2,900 s of it) beside the respins of revision 2 and of revision 2 with change B and their sign-offs (71 minutes each, two at a time), then the views of all four and the LEF check (20 minutes). Beside it, `signoff run --release -j 3` on each configuration took 25 to 28 minutes.
+CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit d144888 it passed its five steps, revision 3's and revision 4's function and RTL checks and revision 4's SDC check among them, in about 7 minutes with an empty HOME in a fresh clone (at 5d13759, the commit of release 1.1's record, in about 10 minutes). `make signoff` runs outside CI. The release 1.1 run (the clean-checkout `make signoff NUM_CORES=8 REV3_CORES=7 RESPIN_CORES=4` of 5b68039) took 3 hours 6 minutes on 15 cores: the flows of revisions 1 and 3 side by side in 55 minutes, their timing ECOs in 24 and 28 minutes, their sign-offs in 49 minutes each (the maximal deck about 2,900 s of it) beside the respins of revision 2 and of revision 2 with change B and their sign-offs (71 minutes each, two at a time), then the views of all four and the LEF check (20 minutes). Beside it, `signoff run --release -j 3` on each configuration took 25 to 28 minutes.
 
 ## Layout of the repository
 
