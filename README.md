@@ -14,33 +14,33 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 ## Targets and results
 
-Figures come from the release 1.1 run, the clean-checkout `make signoff` of commit 5b68039 (record release-1.1), unless the source says otherwise. Revision 1's figures there equal release 1.0's, since its databases are the same files. Clock-tree figures use sign-off's extracted parasitics. Both respins keep every cell and every layer through Cont of revision 1, so only their timing, power and spare use can differ. Revision 3 is a new mask set with its own synthesis, placement and tree.
+Figures come from the release 1.1 run, the clean-checkout `make signoff` of commit 5b68039 (record release-1.1), unless the source says otherwise. Revision 1's figures there equal release 1.0's, since its databases are the same files. Clock-tree figures use sign-off's extracted parasitics. Both respins keep every cell and every layer through Cont of revision 1, so only their timing, power and spare use can differ. Revision 3 is a new mask set with its own synthesis, placement and tree. Revision 4's column is from its routed runs in the working build (record revision-4), not from a sign-off.
 
-| target | required | revision 1 | revision 2 | revision 2 with change B | revision 3 | source |
-|---|---|---|---|---|---|---|
-| object interval | at most 8 cycles | 8 | 8 | 8 | 8 | bench, workload run |
-| object to last window write | at most 19 cycles | 19 | 19 | 19 | 19 | bench, latency monitor |
-| marker to first request in the FIFO | at most 7 cycles | 6 | 6 | 6 | 6 | bench, latency monitor |
-| event at 400 kHz | at most 293 cycles | 280 | 280 | 280 | 280 | bench, latency monitor |
-| setup at slow, 5% OCV, extracted | met | +0.083 ns | +0.083 ns | +0.083 ns | +0.109 ns | sign-off |
-| hold at slow and fast, extracted | met | +0.097 ns | +0.097 ns | +0.097 ns | +0.048 ns | sign-off |
-| clock skew per domain | at most 0.6 ns | clk_core 0.459 ns, clk_ctrl 0.245, clk_link 0.239 at slow; 0.278, 0.140, 0.128 at fast | same tree | same tree | clk_core 0.489 ns, clk_ctrl 0.260, clk_link 0.207 at slow; 0.250, 0.115, 0.105 at fast | check-clocktree with sign-off's SPEF |
-| core insertion delay | at most 3.0 ns | 2.253 ns at slow, 1.075 ns at fast | same tree | same tree | 2.351 ns at slow, 1.085 ns at fast | check-clocktree with sign-off's SPEF |
-| clock-pin slew | at most 150 ps at typical | 68 ps | 68 ps | 68 ps | 78 ps | sign-off clocks |
-| slew, capacitance, fanout | within the kit's limits | pass | pass | pass | pass | sign-off electrical |
-| static IR drop | at most 3% per rail | 0.16% (1.87 mV) | 0.16% | 0.16% | 0.16% (1.89 mV) | sign-off ir |
-| starting utilization | 52% | 51.8% at the floorplan | same | same | 51.9% at the floorplan | check-floorplan |
-| outline | about 1.5:1, rectangular | 1.491:1, 2801.28 x 1878.66 um die (5.263 mm2) | same | same | same die | check-floorplan, sign-off goals |
-| drop-in | revision 3 in revision 1's place | | | | outline, all 268 signal pin shapes and all 222 supply strap shapes of revision 1's LEF | check-lef on the views |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation, no open | no router violation, no open | no router violation, no open | no router violation | sign-off routing |
-| power grid | Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape | same | same | no TopMetal2 shape | check-topmetal2 |
-| spare cells | 2% of cell area, within 150 um, gates and scan flops on the clock tree and in the chains | 2.11% of the routed cell area, 139.7 um worst distance, 77 flops (65 core, 8 control, 4 link) in chains of their own clock | one gate used | nine used | 2.06%, 140.4 um, 73 flops (61 core, 7 control, 5 link) in chains of their own clock | check-spares on the ECO's database |
-| scan | every flop in a chain, shift simulated | 8 chains, 5,278 flops, all shift clean | same cells | same cells | 8 chains, 5,274 flops, all shift clean | check-scanshift on the ECO's database |
-| test mode | every clock gate open in test mode | 45 gates | not run on the respins, which add no gate | not run | 83 gates | check-testmode |
-| power in the workload | reported; revision 3 at most 27.5 mW | 34.41 mW | 34.41 mW | 34.41 mW | 24.44 mW | sign-off power |
-| LVS | clean | pass | pass | pass | pass | sign-off lvs |
-| DRC | clean, no waiver | pass, maximal deck (862 rules) | pass, maximal deck | pass, maximal deck | pass, maximal deck | sign-off drc |
-| metal-only respin | at most 30 spare gates, no cell added, moved or resized, empty XOR through Cont | | 1 spare gate (`spare_50_5`), XOR empty, frozen cells | 9 spare cells (one flop, eight gates), XOR against revision 1 empty, frozen cells | a full mask set | respin-gates, respin-xor, sign-off frozen and goals |
+| target | required | revision 1 | revision 2 | revision 2 with change B | revision 3 | revision 4 (not signed off) | source |
+|---|---|---|---|---|---| --- |---|
+| object interval | at most 8 cycles | 8 | 8 | 8 | 8 | 8 | bench, workload run |
+| object to last window write | at most 19 cycles | 19 | 19 | 19 | 19 | 19 | bench, latency monitor |
+| marker to first request in the FIFO | at most 7 cycles | 6 | 6 | 6 | 6 | 6 | bench, latency monitor |
+| event at 400 kHz | at most 293 cycles (312 at 125 MHz) | 280 | 280 | 280 | 280 | 280 (at most 312 at 125 MHz) | bench, latency monitor |
+| setup at slow, 5% OCV, extracted | met | +0.083 ns | +0.083 ns | +0.083 ns | +0.109 ns | -0.014 ns routed before the ECO (run D), at 8.0 ns | sign-off |
+| hold at slow and fast, extracted | met | +0.097 ns | +0.097 ns | +0.097 ns | +0.048 ns | +0.009 ns at fast routed before the ECO (run D) | sign-off |
+| clock skew per domain | at most 0.6 ns | clk_core 0.459 ns, clk_ctrl 0.245, clk_link 0.239 at slow; 0.278, 0.140, 0.128 at fast | same tree | same tree | clk_core 0.489 ns, clk_ctrl 0.260, clk_link 0.207 at slow; 0.250, 0.115, 0.105 at fast | clk_core 0.462 ns at slow by estimate after the tree (run D) | check-clocktree with sign-off's SPEF |
+| core insertion delay | at most 3.0 ns | 2.253 ns at slow, 1.075 ns at fast | same tree | same tree | 2.351 ns at slow, 1.085 ns at fast | not measured | check-clocktree with sign-off's SPEF |
+| clock-pin slew | at most 150 ps at typical | 68 ps | 68 ps | 68 ps | 78 ps | 203 ps at four spare flops before the ECO (run C), which the ECO buffers | sign-off clocks |
+| slew, capacitance, fanout | within the kit's limits | pass | pass | pass | pass | not judged | sign-off electrical |
+| static IR drop | at most 3% per rail | 0.16% (1.87 mV) | 0.16% | 0.16% | 0.16% (1.89 mV) | passed before the ECO (run C) | sign-off ir |
+| starting utilization | 52% | 51.8% at the floorplan | same | same | 51.9% at the floorplan | revision 3's floorplan | check-floorplan |
+| outline | about 1.5:1, rectangular | 1.491:1, 2801.28 x 1878.66 um die (5.263 mm2) | same | same | same die | same die | check-floorplan, sign-off goals |
+| drop-in | revisions 3 and 4 in revision 1's place | | | | outline, all 268 signal pin shapes and all 222 supply strap shapes of revision 1's LEF | pins placed from revision 1's (flow/pins_rev1.tcl); LEF not built | check-lef on the views |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation, no open | no router violation, no open | no router violation, no open | no router violation | no router violation before the ECO | sign-off routing |
+| power grid | Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape | same | same | no TopMetal2 shape | revision 3's grid | check-topmetal2 |
+| spare cells | 2% of cell area, within 150 um, gates and scan flops on the clock tree and in the chains | 2.11% of the routed cell area, 139.7 um worst distance, 77 flops (65 core, 8 control, 4 link) in chains of their own clock | one gate used | nine used | 2.06%, 140.4 um, 73 flops (61 core, 7 control, 5 link) in chains of their own clock | 2.63% of the placed area for a growth of 1.25; routed share not judged | check-spares on the ECO's database |
+| scan | every flop in a chain, shift simulated | 8 chains, 5,278 flops, all shift clean | same cells | same cells | 8 chains, 5,274 flops, all shift clean | 8 chains, 5,312 flops; shift not simulated | check-scanshift on the ECO's database |
+| test mode | every clock gate open in test mode | 45 gates | not run on the respins, which add no gate | not run | 83 gates | 83 gates (RTL check in CI) | check-testmode |
+| power in the workload | reported; revisions 3 and 4 at most 27.5 mW | 34.41 mW | 34.41 mW | 34.41 mW | 24.44 mW | 26.09 mW at 125 MHz before the ECO (run C), limit 27.5 mW | sign-off power |
+| LVS | clean | pass | pass | pass | pass | not run | sign-off lvs |
+| DRC | clean, no waiver | pass, maximal deck (862 rules) | pass, maximal deck | pass, maximal deck | pass, maximal deck | not run | sign-off drc |
+| metal-only respin | at most 30 spare gates, no cell added, moved or resized, empty XOR through Cont | | 1 spare gate (`spare_50_5`), XOR empty, frozen cells | 9 spare cells (one flop, eight gates), XOR against revision 1 empty, frozen cells | a full mask set | a full mask set | respin-gates, respin-xor, sign-off frozen and goals |
 
 Revision 3 against revision 1 (record release-1.1, power groups from `make power-breakdown`): the clock network falls from 16.40 to 10.40 mW, as 1,008 leaves became `sg13g2_buf_4` and 114 `sg13g2_buf_8` where revision 1 had 1,315 `sg13g2_buf_16`, and the flip-flops from 11.24 to 7.25 mW behind the 38 new clock gates; the SRAMs stay at 6.05 mW. Delay cells and hold buffers: 1,863 against 1,858. The tree's clock latency at the ports changes (see the integration notes, section Revision 3). Records revision-3 and tree-power give the four routed runs and the tree experiments that led there.
 
