@@ -154,9 +154,14 @@ Revision 1's and revision 3's ECOs never reached these paths.
 Run C's ECO used one of these variants (every ruled net's wire removed after the diodes, old guides kept)
 and got through its routes, to +0.077 ns of setup at slow and -0.010 ns of hold at fast before its repair
 stage, which was stopped, since run C's setup margin was not kept; on runs B and D the same variant stopped
-with DRT-0218. None of the variants is kept in the flow, and the ECO script is as released. The next step
-is to keep the trunk nets near the change where they are (the ECO lays 13 of them again, ``clk_core``'s
-root among them, and their new wires carry 20 antenna violations), rather than to lay them again.
+with DRT-0218. None of the variants is kept in the flow, and the ECO script is as released. A sixth variant
+kept every trunk net where it was (all 53 ruled wires held in the first route): that route ended with
+violations against one held leaf wire of ``clk_link``, and the route that laid it again stopped with
+DRT-0053, and then, with every signal wire laid again, with DRT-0218 on ``clk_core``, ``clk_ctrl``,
+``clk_link`` and two of its leaves. In every variant the first detailed route of the session passes and a
+later one, after the held wires are put back with their saved guides, stops, and the nets that the router
+names are the clock port nets and trunk nets whose guides were saved and made again. That is where the
+cause is to be looked for; on run A's database the same script passed its later routes.
 
 Partial sign-off of run C
 -------------------------

@@ -8,7 +8,7 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 **Revision 3** takes revision 2's function (change A) with 38 clock gates added in the RTL (`eco/rev3_clock_gates.patch`) and a clock tree built for power, and drops into revision 1's place on the chip: the same die, pins and supply straps (its LEF is checked against revision 1's). Its workload power at typical is 24.44 mW against 34.41 mW for revision 1 (-29%; the target is at most 27.5 mW, `signoff/coboconk_rrg_rev3.limits.toml`). Change B is not in revision 3: it stays a metal-only option while it awaits the trigger group's approval, signed off and handed off as revision 2 with change B, and for revision 3 left to its spares (its spare map lists them; change B has not been built on them).
 
-**Revision 4** is the 125 MHz speed grade: revision 3's function at an 8.0 ns core clock and a 16.0 ns control clock, as a new mask set in revision 1's place on the chip, with its own configuration (`signoff/coboconk_rrg_rev4.toml` with the locked limits `signoff/coboconk_rrg_rev4.limits.toml`, `flow/config_rev4.mk`, `constraints/coboconk_rrg_rev4_func.sdc`) and one RTL change on a patched copy, the compactor's head and next copies (`eco/rev4_compactor.patch`, review R27 to R32). It is not signed off. Its routed database (run D of record revision-4, commit d144888's settings) reads -0.014 ns of setup at slow and +0.009 ns of hold at fast with the ECO's extraction before the timing ECO, where revision 3's database timed at 8.0 ns failed by -0.387 ns; but the timing ECO stops in the route after its antenna diodes, on router errors (DRT-0053 and DRT-0218). Of the five variants tried, the one that got through laid every clock trunk again and lost 0.36 ns of setup, so none is kept. A partial sign-off of an earlier routed run without its ECO gave 26.09 mW of workload power at 125 MHz against the limit of 27.5 mW. Its bench passes at 8.0 ns with the same cycle figures. Release 1.2, the one clean `make signoff` of all five revisions, has not been run.
+**Revision 4** is the 125 MHz speed grade: revision 3's function at an 8.0 ns core clock and a 16.0 ns control clock, as a new mask set in revision 1's place on the chip, with its own configuration (`signoff/coboconk_rrg_rev4.toml` with the locked limits `signoff/coboconk_rrg_rev4.limits.toml`, `flow/config_rev4.mk`, `constraints/coboconk_rrg_rev4_func.sdc`) and one RTL change on a patched copy, the compactor's head and next copies (`eco/rev4_compactor.patch`, review R27 to R32). It is not signed off. Its routed database (run D of record revision-4, commit d144888's settings) reads -0.014 ns of setup at slow and +0.009 ns of hold at fast with the ECO's extraction before the timing ECO, where revision 3's database timed at 8.0 ns failed by -0.387 ns; but the timing ECO stops in the route after its antenna diodes, on router errors (DRT-0053 and DRT-0218). Of the six variants tried, the one that got through laid every clock trunk again and lost 0.36 ns of setup, so none is kept; in each, the session's first detailed route passes and a later one, after the held clock wires are put back with their saved guides, stops on the clock port and trunk nets (record revision-4). A partial sign-off of an earlier routed run without its ECO gave 26.09 mW of workload power at 125 MHz against the limit of 27.5 mW. Its bench passes at 8.0 ns with the same cycle figures. Release 1.2, the one clean `make signoff` of all five revisions, has not been run.
 
 **Release 1.0** was the clean-checkout `make signoff` of commit 3249a77 (record release-1.0), which signed off revisions 1, 2 and 2 with change B with the kit's smaller deck. Release 1.1 rebuilt those three with the same settings; their databases and figures are unchanged.
 
