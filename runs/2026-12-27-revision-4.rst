@@ -149,7 +149,6 @@ wires were removed and the global route given their pins again. A fifth variant,
 net lost its wire and guides after the diodes and was routed again from a new global route with nothing
 held, got through: no open net was left, but the trunks laid anew moved the clock arrivals, and setup at
 slow fell from -0.014 to -0.376 ns (total -6.053), with -0.025 ns of hold at fast before the repair stage.
-Revision 1's and revision 3's ECOs never reached these paths.
 
 Run C's ECO used one of these variants (every ruled net's wire removed after the diodes, old guides kept)
 and got through its routes, to +0.077 ns of setup at slow and -0.010 ns of hold at fast before its repair
@@ -161,7 +160,8 @@ DRT-0053, and then, with every signal wire laid again, with DRT-0218 on ``clk_co
 ``clk_link`` and two of its leaves. In every variant the first detailed route of the session passes and a
 later one, after the held wires are put back with their saved guides, stops, and the nets that the router
 names are the clock port nets and trunk nets whose guides were saved and made again. That is where the
-cause is to be looked for; on run A's database the same script passed its later routes.
+cause is to be looked for; the released script passed its later routes on revision 1's, revision 3's and
+run A's databases.
 
 Partial sign-off of run C
 -------------------------
