@@ -174,6 +174,8 @@ eco: final
 	  $(WORK_HOME)/reports/ihp-sg13g2/coboconk_rrg/$(ECO_VARIANT)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(if $(filter 1,$(ECO_ANTENNAS_APART)),$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_antennas.tcl RUN_LOG_NAME_STEM=6_0_eco_antennas)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_opens.tcl RUN_LOG_NAME_STEM=6_1_eco_opens
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=6_1_eco_reroute
 	$(MAKE) --no-print-directory eco-repair

@@ -213,6 +213,14 @@ while { [catch { route_ruled $route_args $report } message] } {
   route_ruled $route_args $report
   break
 }
+# Revision 4 (ECO_ANTENNAS_APART) repairs antennas and fills in a session of its own (eco_antennas.tcl):
+# after a route with held wires, every later route of the same session stopped its router (run record
+# revision-4)
+if { [info exists ::env(ECO_ANTENNAS_APART)] && $::env(ECO_ANTENNAS_APART) } {
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_routed.sdc
+  exit 0
+}
 repair_antennas_ruled $route_args $report 5
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 filler_placement $::env(FILL_CELLS)

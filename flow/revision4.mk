@@ -63,8 +63,9 @@ rev4-floorplan rev4-place rev4-cts rev4-route: rev4-rtl
 rev4-final: rev4-rtl
 	$(REV4_MAKE) final
 
+# Its antenna repair and fill run in a session of their own (ECO_ANTENNAS_APART, eco_antennas.tcl)
 rev4-eco: rev4-rtl
-	$(REV4_MAKE) eco
+	$(REV4_MAKE) eco ECO_ANTENNAS_APART=1
 
 # Global placement alone, where synthesis and placement settings are judged
 .PHONY: rev4-place-gp rev4-place-compare rev4-globalroute rev4-tree-report
