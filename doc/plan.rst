@@ -628,7 +628,7 @@ Before the first run we timed revision 3's routed database at 8.0 ns with sign-o
    * - expander group start to the chain-half clock gate enables
      - 1 (22)
      - -0.009
-     - Clock arrival: the gates sit above their leaves, so their clock pins arrive 1.05 ns before the launching register's.
+     - Clock arrival: the gates sit above their leaves, so their clock pins arrive 0.67 ns before the launching register's (1.49 against 2.16 ns).
      - Repair at 8.0 ns (the enable's fanout buffers are size 1 and 2).
    * - window SRAM read data to the bank's read word
      - 0 (200)

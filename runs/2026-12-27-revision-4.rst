@@ -104,7 +104,7 @@ routed figures equal run B's. Run D was not signed off, since its timing ECO did
      - -0.163, not closed
      - stopped by the router (DRT-0053, DRT-0218)
      - +0.077 and -0.010 of hold at fast, before its repair stage, which was not run
-     - stopped by the router (DRT-0053, DRT-0218)
+     - -0.386 with the antenna repair in a session of its own, not closed; before that, stopped by the router
 
 What each fix gave
 ------------------
@@ -162,6 +162,17 @@ later one, after the held wires are put back with their saved guides, stops, and
 names are the clock port nets and trunk nets whose guides were saved and made again. That is where the
 cause is to be looked for; the released script passed its later routes on revision 1's, revision 3's and
 run A's databases.
+
+The seventh run of the ECO moved the antenna repair and fill into a session of their own
+(``flow/eco_antennas.tcl``, ``ECO_ANTENNAS_APART``, kept for revision 4): there the antenna route passed with
+the ruled wires held (20 violations, then 1, then none), the open-net stage found no open net, and the
+repair stage mended one hold miss in one round. The ECO then finished, but at -0.386 ns of setup at slow
+(total -6.159) and -0.022 ns of hold at fast before its repair stage, against -0.014 and +0.009 before it
+(``runs/2026-12-27-rev4-paths-routed.rst``): 17 endpoints from bank 5's read word into its SRAM's write
+data and 19 into its bypass word, and 7 from the sweeper into the compactor's window flags. On the worst,
+``rd_word[23]`` drives 190 fF with 1.2 ns of slew and its fanout buffer 246 fF with 1.55 ns, so the ECO's
+route has made these nets much longer. Which of its changes did so (its 303 rerouted nets, the 13 trunk
+nets laid again, or the 155 cells moved or added) was not traced.
 
 Partial sign-off of run C
 -------------------------
@@ -229,7 +240,8 @@ also delay a functional path, since they sit on a flop's output before it branch
 Left open
 ---------
 
-- Revision 4's timing ECO, and so its sign-off, its record row, its views and its LEF check.
+- Revision 4's timing ECO, which now finishes but leaves -0.386 ns of setup at slow, and so its sign-off,
+  its record row, its views and its LEF check.
 - Release 1.2, the clean-checkout ``make signoff`` of all five revisions, has not been run, and
   ``make signoff`` does not yet build revision 4.
 - The scan chains are stitched by location before the tree; the shift paths' hold cells stay.

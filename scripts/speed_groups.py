@@ -3,7 +3,8 @@
 A group is the start register and end pin with bit and bank indices taken out, named where the plan
 names the logic. For each group: endpoints, worst slack, the logic depth and cell and wire delay of its
 worst path, and the clock arrivals at its launching and capturing registers, so that depth, wire, a weak
-driver or clock arrival can be told apart. Writes reStructuredText.
+driver or clock arrival can be told apart. The launch figure is the data's arrival at the startpoint's
+output, so it holds the clock to output. Writes reStructuredText.
 
     python3 scripts/speed_groups.py paths.tsv TITLE > groups.rst
 """
@@ -64,8 +65,10 @@ for row in rows:
 print(title)
 print("=" * len(title))
 print()
-print(f"{len(rows)} endpoints. Depth counts the cells on the worst path; launch and capture are the clock")
-print("arrivals at its registers (0 at a port); cells and wires split its data delay.")
+print(f"{len(rows)} endpoints. Depth counts the cells on the worst path;")
+print("launch is the data's arrival at the startpoint's output (clock arrival and clock to output, or the")
+print("input delay at a port), capture the clock arrival at the capturing pin (0 at a port); cells and wires")
+print("split the data delay after the startpoint.")
 print()
 head = ("endpoints", "worst ns", "depth", "cells ns", "wires ns", "launch ns", "capture ns", "logic")
 widths = (9, 8, 5, 8, 8, 9, 10, 70)

@@ -8,7 +8,7 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 **Revision 3** takes revision 2's function (change A) with 38 clock gates added in the RTL (`eco/rev3_clock_gates.patch`) and a clock tree built for power, and drops into revision 1's place on the chip: the same die, pins and supply straps (its LEF is checked against revision 1's). Its workload power at typical is 24.44 mW against 34.41 mW for revision 1 (-29%; the target is at most 27.5 mW, `signoff/coboconk_rrg_rev3.limits.toml`). Change B is not in revision 3: it stays a metal-only option while it awaits the trigger group's approval, signed off and handed off as revision 2 with change B, and for revision 3 left to its spares (its spare map lists them; change B has not been built on them).
 
-**Revision 4** is the 125 MHz speed grade: revision 3's function at an 8.0 ns core clock and a 16.0 ns control clock, as a new mask set in revision 1's place on the chip, with its own configuration (`signoff/coboconk_rrg_rev4.toml` with the locked limits `signoff/coboconk_rrg_rev4.limits.toml`, `flow/config_rev4.mk`, `constraints/coboconk_rrg_rev4_func.sdc`) and one RTL change on a patched copy, the compactor's head and next copies (`eco/rev4_compactor.patch`, review R27 to R32). It is not signed off. Its routed database (run D of record revision-4, commit d144888's settings) reads -0.014 ns of setup at slow and +0.009 ns of hold at fast with the ECO's extraction before the timing ECO, where revision 3's database timed at 8.0 ns failed by -0.387 ns; but the timing ECO stops in the route after its antenna diodes, on router errors (DRT-0053 and DRT-0218). Of the six variants tried, the one that got through laid every clock trunk again and lost 0.36 ns of setup, so none is kept; in each, the session's first detailed route passes and a later one, after the held clock wires are put back with their saved guides, stops on the clock port and trunk nets (record revision-4). A partial sign-off of an earlier routed run without its ECO gave 26.09 mW of workload power at 125 MHz against the limit of 27.5 mW. Its bench passes at 8.0 ns with the same cycle figures. Release 1.2, the one clean `make signoff` of all five revisions, has not been run.
+**Revision 4** is the 125 MHz speed grade: revision 3's function at an 8.0 ns core clock and a 16.0 ns control clock, as a new mask set in revision 1's place on the chip, with its own configuration (`signoff/coboconk_rrg_rev4.toml` with the locked limits `signoff/coboconk_rrg_rev4.limits.toml`, `flow/config_rev4.mk`, `constraints/coboconk_rrg_rev4_func.sdc`) and one RTL change on a patched copy, the compactor's head and next copies (`eco/rev4_compactor.patch`, review R27 to R32). It is not signed off. Its routed database (run D of record revision-4, commit d144888's settings) reads -0.014 ns of setup at slow and +0.009 ns of hold at fast with the ECO's extraction before the timing ECO, where revision 3's database timed at 8.0 ns failed by -0.387 ns; but its timing ECO does not close it. The ECO first stopped in the route after its antenna diodes, on router errors (DRT-0053 and DRT-0218) that come in any later route of the session in which ruled wires were held; with the antenna repair and fill in a session of their own (`flow/eco_antennas.tcl`) it finishes, but at -0.386 ns of setup at slow, where its route has lengthened bank 5's read-word nets (record revision-4). A partial sign-off of an earlier routed run without its ECO gave 26.09 mW of workload power at 125 MHz against the limit of 27.5 mW. Its bench passes at 8.0 ns with the same cycle figures. Release 1.2, the one clean `make signoff` of all five revisions, has not been run.
 
 **Release 1.0** was the clean-checkout `make signoff` of commit 3249a77 (record release-1.0), which signed off revisions 1, 2 and 2 with change B with the kit's smaller deck. Release 1.1 rebuilt those three with the same settings; their databases and figures are unchanged.
 
@@ -22,7 +22,7 @@ Figures come from the release 1.1 run, the clean-checkout `make signoff` of comm
 | object to last window write | at most 19 cycles | 19 | 19 | 19 | 19 | 19 | bench, latency monitor |
 | marker to first request in the FIFO | at most 7 cycles | 6 | 6 | 6 | 6 | 6 | bench, latency monitor |
 | event at 400 kHz | at most 293 cycles (312 at 125 MHz) | 280 | 280 | 280 | 280 | 280 (at most 312 at 125 MHz) | bench, latency monitor |
-| setup at slow, 5% OCV, extracted | met | +0.083 ns | +0.083 ns | +0.083 ns | +0.109 ns | -0.014 ns routed before the ECO (run D), at 8.0 ns | sign-off |
+| setup at slow, 5% OCV, extracted | met | +0.083 ns | +0.083 ns | +0.083 ns | +0.109 ns | -0.014 ns routed before the ECO, -0.386 ns after it (run D), at 8.0 ns | sign-off |
 | hold at slow and fast, extracted | met | +0.097 ns | +0.097 ns | +0.097 ns | +0.048 ns | +0.009 ns at fast routed before the ECO (run D) | sign-off |
 | clock skew per domain | at most 0.6 ns | clk_core 0.459 ns, clk_ctrl 0.245, clk_link 0.239 at slow; 0.278, 0.140, 0.128 at fast | same tree | same tree | clk_core 0.489 ns, clk_ctrl 0.260, clk_link 0.207 at slow; 0.250, 0.115, 0.105 at fast | clk_core 0.462 ns at slow by estimate after the tree (run D) | check-clocktree with sign-off's SPEF |
 | core insertion delay | at most 3.0 ns | 2.253 ns at slow, 1.075 ns at fast | same tree | same tree | 2.351 ns at slow, 1.085 ns at fast | not measured | check-clocktree with sign-off's SPEF |
@@ -56,7 +56,7 @@ Closed for release 1.0: the spare share, sized for the routed area and at 2.11% 
 
 Closed for release 1.1: revision 3, signed off in the release run at every target, 24.44 mW included, with its own configuration (`signoff/coboconk_rrg_rev3.toml`), its views and the drop-in check of its LEF against revision 1's, which fails on a moved pin; the workload power breakdown by tree level and buffer size, clock gate, unit and SRAM port (runs/2026-12-27-power-breakdown.rst for revision 1, runs/2026-12-27-power-breakdown-rev3.rst for revision 3); the reasons for `ABC_AREA = 1` and `GPL_TIMING_DRIVEN = 0`, written beside them in flow/config_rev3.mk; the kit's maximal DRC deck in every configuration's sign-off, with no marker on any of the four GDS; and the release run itself (record release-1.1). signoff/pending is empty.
 
-In progress for revision 4 (records revision-4, rev4-paths-rev3-at-8ns, rev4-paths-routed and rev4-grt-compare): the limits copied and checked by the lock; its functional SDC written from revision 1's by `scripts/speed_grade_sdc.py`, with a CI check that it is what the script writes, and that check's failure on a changed revision 1 SDC; a `design.json` copy with the 8.0 and 16.0 ns clocks, so that its bench, coverage and mutants run at 125 MHz (they pass: interval 8, object latency 19, marker 6, event 280 cycles against 312; 28 of 30 mutants); the path groups of revision 3's database at 8.0 ns with what limits each and its fix (plan, section Revision 4); `ABC_AREA = 0` and `GPL_TIMING_DRIVEN = 0` judged at 8.0 ns; wire estimates fitted to sign-off's extraction (`flow/rc_fitted.tcl` by `make rc-fit`), which brought the global route's estimate of run B's worst slack to +0.016 ns against -0.014 ns routed, where the platform's values read -0.817 ns; the SRAM clock pins one level up the tree (1,674 delay cells from the tree's hold repair against 1,828); tie cells beside their pins (the global route's antenna diodes from 439 to 213, detailed routing from four antenna rounds to two). Open for revision 4: its timing ECO, and so its sign-off, record row, views and LEF check; `make signoff` does not build it yet; the scan shift's hold cells (the chains are stitched before the tree); the two remaining antenna rounds on long Metal2 and Metal3 wires.
+In progress for revision 4 (records revision-4, rev4-paths-rev3-at-8ns, rev4-paths-routed and rev4-grt-compare): the limits copied and checked by the lock; its functional SDC written from revision 1's by `scripts/speed_grade_sdc.py`, with a CI check that it is what the script writes, and that check's failure on a changed revision 1 SDC; a `design.json` copy with the 8.0 and 16.0 ns clocks, so that its bench, coverage and mutants run at 125 MHz (they pass: interval 8, object latency 19, marker 6, event 280 cycles against 312; 28 of 30 mutants); the path groups of revision 3's database at 8.0 ns with what limits each and its fix (plan, section Revision 4); `ABC_AREA = 0` and `GPL_TIMING_DRIVEN = 0` judged at 8.0 ns; wire estimates fitted to sign-off's extraction (`flow/rc_fitted.tcl` by `make rc-fit`), which brought the global route's estimate of run B's worst slack to +0.016 ns against -0.014 ns routed, where the platform's values read -0.817 ns; the SRAM clock pins one level up the tree (1,674 delay cells from the tree's hold repair against 1,828); tie cells beside their pins (the global route's antenna diodes from 439 to 213, detailed routing from four antenna rounds to two). Open for revision 4: its timing ECO, which finishes at -0.386 ns of setup at slow (from -0.014 before it), and so its sign-off, record row, views and LEF check; `make signoff` does not build it yet; the scan shift's hold cells (the chains are stitched before the tree); the two remaining antenna rounds on long Metal2 and Metal3 wires.
 
 Open: change B is ready and signed off, and waits only for the trigger group's approval. The views check allows the stand-alone SDC 0.1 ps against the project's constraints: in earlier runs the timer read the same scan-mode endpoint of the same database 1 fs apart in one run and 36 fs in another, and the cause was not traced; in the release 1.1 run the largest difference was 8 fs (record clean-signoff, record release-1.1). Revision 3's row in runs/signoff.csv was written by a partial sign-off of run 4 (`--record --only bench,size,placement,routing,power,slack,exceptions,constrained`, the checks that give the 19 recorded figures); the release run's whole sign-off of the same database then matched all 21 items of `record`. The exit status of the release run's `make signoff` was not captured, since it ran detached; its log has no make error line (record release-1.1).
 
