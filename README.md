@@ -54,7 +54,7 @@ Closed: the interface specification, the plan and its review table (R1 to R32, R
 
 Closed for release 1.0: the spare share, sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.459 ns at slow against the 0.595 ns of an earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; the double-width rule on the clock trunk nets, held through the timing ECO, its repairs and both respins (record eco-open-trunks); `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; change B's specification, review (R20 to R24), patches and script; and the release run itself: one clean-checkout `make signoff` of 3249a77 that signed off all three revisions with every project check passing and built and checked their views, and `signoff run --release` with SIGNOFF PASS on each configuration (record release-1.0).
 
-Closed for release 1.1: revision 3, signed off in the release run at every target, 24.44 mW included, with its own configuration (`signoff/coboconk_rrg_rev3.toml`), its views and the drop-in check of its LEF against revision 1's, which fails on a moved pin; the workload power breakdown by tree level and buffer size, clock gate, unit and SRAM port (runs/2026-12-27-power-breakdown.rst for revision 1, runs/2026-12-27-power-breakdown-rev3.rst for revision 3); the reasons for `ABC_AREA = 1` and `GPL_TIMING_DRIVEN = 0`, written beside them in flow/config_rev3.mk; the kit's maximal DRC deck in every configuration's sign-off, with no marker on any of the four GDS; and the release run itself (record release-1.1). signoff/pending is empty.
+Closed for release 1.1: revision 3, signed off in the release run at every target, 24.44 mW included, with its own configuration (`signoff/coboconk_rrg_rev3.toml`), its views and the drop-in check of its LEF against revision 1's, which fails on a moved pin; the workload power breakdown by tree level and buffer size, clock gate, unit and SRAM port (runs/2026-12-27-power-breakdown.rst for revision 1, runs/2026-12-27-power-breakdown-rev3.rst for revision 3); the reasons for `ABC_AREA = 1` and `GPL_TIMING_DRIVEN = 0`, written beside them in flow/config_rev3.mk; the kit's maximal DRC deck in every configuration's sign-off, with no marker on any of the four GDS; and the release run itself (record release-1.1). signoff/pending was empty for that run; it now lists revision 4's open items and release 1.2.
 
 In progress for revision 4 (records revision-4, rev4-paths-rev3-at-8ns, rev4-paths-routed and rev4-grt-compare): the limits copied and checked by the lock; its functional SDC written from revision 1's by `scripts/speed_grade_sdc.py`, with a CI check that it is what the script writes, and that check's failure on a changed revision 1 SDC; a `design.json` copy with the 8.0 and 16.0 ns clocks, so that its bench, coverage and mutants run at 125 MHz (they pass: interval 8, object latency 19, marker 6, event 280 cycles against 312; 28 of 30 mutants); the path groups of revision 3's database at 8.0 ns with what limits each and its fix (plan, section Revision 4); `ABC_AREA = 0` and `GPL_TIMING_DRIVEN = 0` judged at 8.0 ns; wire estimates fitted to sign-off's extraction (`flow/rc_fitted.tcl` by `make rc-fit`), which brought the global route's estimate of run B's worst slack to +0.016 ns against -0.014 ns routed, where the platform's values read -0.817 ns; the SRAM clock pins one level up the tree (1,674 delay cells from the tree's hold repair against 1,828); tie cells beside their pins (the global route's antenna diodes from 439 to 213, detailed routing from four antenna rounds to two). Open for revision 4: its timing ECO, which finishes at -0.386 ns of setup at slow (from -0.014 before it), and so its sign-off, record row, views and LEF check; `make signoff` does not build it yet; the scan shift's hold cells (the chains are stitched before the tree); the two remaining antenna rounds on long Metal2 and Metal3 wires.
 
