@@ -59,21 +59,23 @@ power-sources: floorplan
 	ODB=$(RESULTS)/2_floorplan.odb OUT=build/power/coboconk_rrg.power.toml \
 	  openroad -exit -no_init scripts/power_sources.tcl
 
-# Every revision from the sources, in two branches side by side. One builds revision 1 to GDS with its timing
-# ECO, then runs the whole sign-off of revision 1 in both modes with the project's checks on the ECO's
-# database (with sign-off's extracted parasitics; the floorplan check reads the placed database, whose
+# Every revision from the sources, in three branches side by side. One builds revision 1 to GDS with its
+# timing ECO, then runs the whole sign-off of revision 1 in both modes with the project's checks on the
+# ECO's database (with sign-off's extracted parasitics; the floorplan check reads the placed database, whose
 # utilization it judges) beside the respins of revision 2 and of revision 2 with change B with their checks
-# and sign-off. The other builds revision 3 with its own settings and signs it off with its checks. The
-# hand-off views of all four close the run. Every check runs, and any failure fails the target.
-# NUM_CORES is the first branch's flow, REV3_CORES the second's and RESPIN_CORES each respin's.
+# and sign-off. The second builds revision 3 with its own settings and signs it off with its checks, and
+# the third does the same for revision 4. The hand-off views of all five and the drop-in checks of revision
+# 3's and revision 4's LEF close the run. Every check runs, and any failure fails the target.
+# NUM_CORES is the first branch's flow, REV3_CORES the second's, REV4_CORES the third's and RESPIN_CORES
+# each respin's.
 SIGNOFF_RESULTS = build/flow/results/ihp-sg13g2/coboconk_rrg/$(ECO_VARIANT)
 SIGNOFF_ODB = $(ECO_RESULTS)/6_final.odb
 RESPIN_CORES ?= 4
 signoff: power-sources
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-released signoff-revision-3 || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-views-released rev3-views-only || status=1; \
-	$(MAKE) --no-print-directory -k check-lef check-lef-fails || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-released signoff-revision-3 signoff-revision-4 || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-views-released rev3-views-only rev4-views-only || status=1; \
+	$(MAKE) --no-print-directory -k check-lef check-lef-fails rev4-check-lef || status=1; \
 	exit $$status
 
 signoff-released: eco

@@ -206,32 +206,56 @@ Revision 3 is a full-mask revision with revision 2's function, built for lower p
 Revision 4
 ----------
 
-Revision 4 is the 125 MHz speed grade of revision 3: the same function, die, pin names, sides, layers and positions and TopMetal1 straps as revision 1, so that the chip can take either grade in the same place. It is not yet signed off and has no views; what follows is what changes for the chip, with figures from its routed runs before their timing ECO (record revision-4), which the signed-off database will replace.
+Revision 4 is the 125 MHz speed grade of revision 3: the same function, die, pin names, sides, layers and positions and TopMetal1 straps as revision 1, so that the chip can take either grade in the same place. ``make rev4-views`` ends with the check that its abstract has revision 1's outline, all 268 signal pin shapes and all 222 supply strap shapes. What follows is what changes for the chip, from its sign-off with ``--record`` in the working build (run F of record revision-4); the release run is to repeat those figures.
 
-- Clock periods. ``clk_core`` at 8.0 ns (125 MHz) with 0.24 ns of setup uncertainty, and ``clk_ctrl`` at 16.0 ns, still the core clock divided by two with its rising edge on every second core edge. ``clk_link``, scan shift at 25 MHz and the 0.10 ns allowance between the ``clk_core`` and ``clk_ctrl`` ports do not change. The port budgets are the same in nanoseconds as revision 1's (``obj_*`` 3.8 ns, ``s_axi_*`` 8.5 ns, ``req_*`` 5.0 ns), so each neighbour keeps its own timing; inside the block the trigger port then leaves 8.0 - 3.8 - 0.24 = 3.96 ns on each side.
+- Clock periods. ``clk_core`` at 8.0 ns (125 MHz) with 0.24 ns of setup uncertainty, and ``clk_ctrl`` at 16.0 ns, still the core clock divided by two with its rising edge on every second core edge. ``clk_link``, scan shift at 25 MHz and the 0.10 ns allowance between the ``clk_core`` and ``clk_ctrl`` ports do not change. The port budgets are the same in nanoseconds as revision 1's (``obj_*`` 3.8 ns, ``s_axi_*`` 8.5 ns, ``req_*`` 5.0 ns), so each neighbour keeps its own timing; inside the block the trigger port then leaves 8.0 - 3.8 - 0.24 = 3.96 ns on each side. The chip takes the port timing from revision 4's own views, whose SDC and Liberty models hold its clocks and latencies.
 - Cycle figures. The same as every revision at 125 MHz: an object every 8 cycles (64 ns), 19 cycles to the last window write (152 ns), 6 from marker to first request, and at most 280 cycles (2.24 us) for the worst event, within 400 kHz.
-- Power and supply current. The workload power at typical was 26.09 mW at 125 MHz on run C's routed database before its ECO, about 21.7 mA on each of VDD and VSS at 1.20 V, against revision 3's 24.44 mW at 117.5 MHz. The limit is 27.5 mW.
-- Clock latency. The tree is revision 4's own, and the mean arrival at the port registers from each clock port was as below on run C before its ECO.
+- Power and supply current. The workload power at typical is 26.15 mW at 125 MHz, about 21.8 mA on each of VDD and VSS at 1.20 V, against revision 3's 24.44 mW at 117.5 MHz. The limit is 27.5 mW. The breakdown by group is in runs/2026-12-27-power-breakdown-rev4.rst.
+- Clock latency. The tree is revision 4's own, and the mean arrival at the registers from each clock port is as below (from the budgets that revision 4's views resolve for each corner, without the 5% late derate). Inside the block the control clock arrives 0.113 ns before the core clock at slow, against 0.045 ns in revision 3; the paths from core into control registers take 107 delay cells for hold (record revision-4).
 
-.. list-table:: Mean clock arrival at the port registers, from the port (run C before its ECO, functional mode)
+.. list-table:: Mean clock arrival at the registers, from the port (functional mode)
    :header-rows: 1
 
    * - clock
-     - slow
-     - typical
-     - fast
+     - corner
+     - revision 3
+     - revision 4
    * - ``clk_core``
-     - 2.100 ns
-     - 1.353 ns
-     - 0.934 ns
+     - slow
+     - 2.021 ns
+     - 2.070 ns
+   * - ``clk_core``
+     - typical
+     - 1.308 ns
+     - 1.333 ns
+   * - ``clk_core``
+     - fast
+     - 0.902 ns
+     - 0.919 ns
    * - ``clk_ctrl``
-     - 1.987 ns
-     - 1.219 ns
-     - 0.789 ns
+     - slow
+     - 1.976 ns
+     - 1.957 ns
+   * - ``clk_ctrl``
+     - typical
+     - 1.205 ns
+     - 1.206 ns
+   * - ``clk_ctrl``
+     - fast
+     - 0.775 ns
+     - 0.784 ns
    * - ``clk_link``
-     - 0.511 ns
-     - 0.325 ns
-     - 0.220 ns
+     - slow
+     - 0.628 ns
+     - 0.513 ns
+   * - ``clk_link``
+     - typical
+     - 0.405 ns
+     - 0.326 ns
+   * - ``clk_link``
+     - fast
+     - 0.277 ns
+     - 0.221 ns
 
 Hand-off views
 --------------
@@ -261,6 +285,10 @@ Each revision has a folder of views of its own, named after it. Revision 2 is th
      - its own timing ECO's routed database, a full mask set
      - ``build/views/revision_3/``
      - ``make rev3-views``
+   * - revision 4
+     - its own timing ECO's routed database, a full mask set at 125 MHz
+     - ``build/views/revision_4/``
+     - ``make rev4-views``
 
 The Liberty models, SPEF and SDC are written at three corners: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM models at -55 C). Each corner, and each mode at each corner, is written in an OpenROAD session of its own, and ``make -j3 views`` runs the sessions side by side. Every view but the GDS begins with a comment line that names its revision, and also its corner and mode where it has them.
 

@@ -708,6 +708,17 @@ A long net on Metal5 was estimated at little more than half its capacitance, so 
 
 Run A is revision 4's first routed run, without the RTL change, and run B the run with it. Each row times the extraction's 1,234 worst endpoints of that run's routed database, before the timing ECO, against the same run's global route estimated again with the values named. What remains after the fit is net by net: single weak cells on loads that the router's wires make up to a third larger than the guides did. Every endpoint of run A that failed once routed had been estimated at +0.240 ns or less, but a setup margin of 0.25 ns on the repairs before routing did not help, because they found nothing more to mend on those paths (run C read -0.056 ns once routed against run B's -0.014), so revision 4 keeps revision 1's margin of 0.05 ns.
 
+With the fitted values the timing ECO is a small fix, as intended, once three faults of its own are
+mended for revision 4 (record revision-4, runs E and F). Its design repair splits long nets, and the
+route's antenna diodes stayed on the driver's side of each split, so that the driver kept its far wire
+and the new buffer laid a second one beside it (-0.386 ns on bank 5's read word): the ECO now takes the
+route's diodes off every net that it routes again and repairs antennas after its route. Its setup repair
+runs on estimates of the nets that it makes, which ended 10 ps short once routed: the repair stage after
+the last route now sizes cells where setup misses on its own extraction. And it buffers clock pins with a
+slow edge one after another on estimates, which passed over one spare flop's pin: the repair stage also
+buffers those on its extraction. Revision 4's ECO then changes 160 cells and ends at +0.056 ns of setup
+at slow and +0.033 ns of hold, against -0.014 and +0.009 ns before it.
+
 Hold cells and antenna rounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

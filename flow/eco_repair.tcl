@@ -21,10 +21,16 @@ if { $repairs == {} } {
   set cells_before [cell_states]
   set nets_before [net_states]
 
-  # A buffer beside each pin over its limit, and the chosen delay cell ahead of each hold pin
+  # A buffer beside each pin over its limit, the chosen delay cell ahead of each hold pin, a clock buffer
+  # ahead of each clock pin with a slow edge, and the chosen size of each cell on a path that misses setup
   set index 0
   foreach repair $repairs {
     lassign $repair kind name cell
+    if { $kind == "size" } {
+      replace_cell $name $cell
+      puts "ECO repair: $kind $cell at $name"
+      continue
+    }
     set pin [get_pins $name]
     incr index
     if { $kind == "electrical" } {
@@ -34,15 +40,17 @@ if { $repairs == {} } {
       set box [$iterm getBBox]
       insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins [list $pin] \
         -location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]] \
-        -buffer_name eco${round}_hold_$index -net_name eco${round}_hold_net_$index
+        -buffer_name eco${round}_${kind}_$index -net_name eco${round}_${kind}_net_$index
     }
     puts "ECO repair: $kind $cell at $name"
   }
 
-  # Only the new cells move while the placement is legalised
+  # Only the new and resized cells move while the placement is legalised
   set locked {}
   foreach inst [$block getInsts] {
-    if { [dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+    set name [$inst getName]
+    if { [dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] == "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -52,11 +60,25 @@ if { $repairs == {} } {
     $inst setPlacementStatus PLACED
   }
 
-  # Nets whose pins changed lose their wires
+  # Nets whose pins changed lose their wires, and so do the nets of a resized cell, whose pins lie elsewhere
+  set resized_nets [dict create]
+  set cells_resized {}
+  foreach repair $repairs {
+    lassign $repair kind name cell
+    if { $kind == "size" } {
+      lappend cells_resized $name
+      foreach iterm [[$block findInst $name] getITerms] {
+        if { [$iterm getNet] != "NULL" } {
+          dict set resized_nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
   set changed {}
   foreach net [$block getNets] {
     set name [$net getName]
-    if { [$net isSpecial] || ([dict exists $nets_before $name] && [dict get $nets_before $name] == [net_pins $net]) } {
+    if { [$net isSpecial] || (![dict exists $resized_nets $name] && [dict exists $nets_before $name]
+                              && [dict get $nets_before $name] == [net_pins $net]) } {
       continue
     }
     if { [$net getWire] != "NULL" } {
@@ -72,7 +94,7 @@ if { $repairs == {} } {
       lappend cells_new [$inst getName]
     }
   }
-  release_ruled_wires $cells_new $changed
+  release_ruled_wires [concat $cells_new $cells_resized] $changed
   eco_detailed_route 6_2_repair_$round
   puts "ECO repair: round $round written"
 }

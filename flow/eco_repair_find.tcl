@@ -38,6 +38,67 @@ foreach name [violating_pins] {
 }
 puts "ECO repair: [llength $repairs] pins over their slew or capacitance limit: [lmap item $repairs { lindex $item 1 }]"
 
+# Clock pins with a slow edge, where the revision's settings ask for it (ECO_CLOCK_SLEW, revision 4)
+# The timing ECO buffers each clock pin over 0.13 ns of slew at slow one after another, on estimates:
+# once a buffer had taken one spare flop off a long leaf net, the estimate of that net put the other spare
+# flop on it under the bar, and the routed pin read 187 ps at typical against sign-off's 150 (spare_89_5,
+# run E of record revision-4). Here each register clock pin over ECO_CLOCK_SLEW at slow on this
+# extraction gets a buffer of its own beside it, as in the ECO.
+if { [info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) != "" } {
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if { [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW) } {
+      lappend repairs [list clock [get_full_name $pin] sg13g2_buf_8]
+      lappend clock_pins [get_full_name $pin]
+    }
+  }
+  puts "ECO repair: [llength $clock_pins] clock pins over $::env(ECO_CLOCK_SLEW) ns of slew at slow: $clock_pins"
+}
+
+# Setup, where the revision's settings ask for it (ECO_SETUP_SLACK, revision 4)
+# The timing ECO repairs setup against placement estimates of the nets that it makes, and those came out
+# up to 0.07 ns shorter than the route gave: revision 4's ECO ended at +0.063 ns on its estimates and
+# -0.010 ns on the routed database, at one endpoint (record revision-4). Where setup at slow misses on
+# this extraction, endpoints under ECO_SETUP_SLACK are repaired by sizing alone, so that no net is made
+# and the wires stay as routed; the nets of each resized cell are routed again in eco_repair.tcl. A
+# database that meets setup is left as it is, so that the rounds end.
+if { [info exists ::env(ECO_SETUP_SLACK)] && $::env(ECO_SETUP_SLACK) != "" } {
+  set setup_margin $::env(ECO_SETUP_SLACK)
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set setup_before [worst_slack -corner slow -max]
+  if { $setup_before < 0 } {
+    # A resized cell's nets keep their extraction; a net that the resizer estimates anew gets the
+    # placement estimate scaled as sign-off scales the extraction
+    source [file join [file dirname [info script]] rc_corners.tcl]
+    ::corner_rc
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      eco_read_spef $::env(RESULTS_DIR)/6_2_find_$corner.spef -corner $corner
+    }
+    # A resize marks its nets for the global router, which stopped the session (segmentation fault in
+    # GlobalRouter::addDirtyNet) until the router had its incremental state
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
+      -skip_buffer_removal -skip_size_down -skip_vt_swap -skip_crit_vt_swap -verbose
+  }
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] } {
+      error "eco_repair_find: setup repair by sizing added $name"
+    }
+    if { [dict get $masters $name] != [[$inst getMaster] getName] } {
+      lappend repairs [list size $name [[$inst getMaster] getName]]
+      incr resized
+    }
+  }
+  puts [format "ECO repair: setup %.3f ns at slow before sizing, %.3f ns after it, %d cells resized" \
+    $setup_before [worst_slack -corner slow -max] $resized]
+}
+
 # Hold
 # ECO_HOLD_SLACK is 0.01 ns unless set, a little over sign-off's zero for the difference between the two
 # extractions. A test sets it higher to make the stage act on a closed database.

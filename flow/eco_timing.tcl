@@ -151,6 +151,59 @@ foreach net [$block getNets] {
     dict set reroute $name 1
   }
 }
+# Revision 4 (ECO_FREE_DIODES): the route's antenna diodes come off the nets that are routed again. Design
+# repair counts them as loads and keeps them on the driver's side when it splits a net, so that the
+# driver's net still runs to the far diodes beside the loads that moved behind the new buffer: bank 5's
+# read word then drove 190 fF and its new buffer 246 fF over the same span, and setup fell from -0.014 to
+# -0.386 ns (run D of record revision-4). The antenna repair after the route puts back what each new
+# wire needs.
+if { [info exists ::env(ECO_FREE_DIODES)] && $::env(ECO_FREE_DIODES) } {
+  set diodes [dict create]
+  foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [string match sg13g2_antennanp* [[$inst getMaster] getName]] } {
+        dict set diodes [$inst getName] $inst
+      }
+    }
+  }
+  # Deleted through the timer's network, so that its graph stays in step with the database
+  dict for { name inst } $diodes {
+    delete_instance [get_cells $name]
+  }
+  puts "ECO: [dict size $diodes] antenna diodes taken off the nets to route again"
+
+  # The remaining diodes are numbered 1 to N again, the highest taking the free numbers. The flow's routes
+  # name their diodes ANTENNA_1 on without a gap, which points to a count; with the gaps left here, the
+  # antenna repair of the next session stopped (segmentation fault in RepairAntennas::setDiodeLoc, as on
+  # a name already taken), and with the diodes numbered again it passed (run E of record revision-4)
+  set numbers {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number] } {
+      lappend numbers $number
+    }
+  }
+  set count [llength $numbers]
+  set taken [dict create]
+  foreach number $numbers {
+    dict set taken $number 1
+  }
+  set free {}
+  for { set number 1 } { $number <= $count } { incr number } {
+    if { ![dict exists $taken $number] } {
+      lappend free $number
+    }
+  }
+  set high [lsort -integer [lmap number $numbers { expr { $number > $count ? $number : [continue] } }]]
+  foreach number $high to $free {
+    [$block findInst ANTENNA_$number] rename ANTENNA_$to
+  }
+  puts "ECO: [llength $free] antenna diodes numbered again, 1 to $count"
+}
 set destroyed 0
 foreach name [dict keys $reroute] {
   set net [$block findNet $name]

@@ -5,7 +5,8 @@
 REV4_BUILD ?= build/rev4
 REV4_VARIANT ?= rev4
 REV4_ECO_VARIANT ?= rev4_eco
-REV4_CORES ?= $(NUM_CORES)
+# Revision 4 was built and recorded at 6 threads: its global route differs between thread counts
+REV4_CORES ?= 6
 REV4_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/coboconk_rrg/$(REV4_VARIANT)
 REV4_ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/coboconk_rrg/$(REV4_ECO_VARIANT)
 REV4_MAKE = $(MAKE) --no-print-directory ORFS_CONFIG=flow/config_rev4.mk FLOW_VARIANT=$(REV4_VARIANT) \
@@ -63,9 +64,14 @@ rev4-floorplan rev4-place rev4-cts rev4-route: rev4-rtl
 rev4-final: rev4-rtl
 	$(REV4_MAKE) final
 
-# Its antenna repair and fill run in a session of their own (ECO_ANTENNAS_APART, eco_antennas.tcl)
+# Its antenna repair and fill run in a session of their own (ECO_ANTENNAS_APART, eco_antennas.tcl), the
+# route's antenna diodes come off the nets that it routes again (ECO_FREE_DIODES, eco_timing.tcl), and the
+# repair stage after the last route, where setup at slow misses on its own extraction, sizes cells on
+# the paths under 0.05 ns of slack (ECO_SETUP_SLACK, eco_repair_find.tcl; the flow's setup margin) and
+# buffers each clock pin over the ECO's 0.13 ns of slew at slow (ECO_CLOCK_SLEW). Each with its reason in
+# runs D and E of record revision-4.
 rev4-eco: rev4-rtl
-	$(REV4_MAKE) eco ECO_ANTENNAS_APART=1
+	$(REV4_MAKE) eco ECO_ANTENNAS_APART=1 ECO_FREE_DIODES=1 ECO_SETUP_SLACK=0.05 ECO_CLOCK_SLEW=0.13
 
 # Global placement alone, where synthesis and placement settings are judged
 .PHONY: rev4-place-gp rev4-place-compare rev4-globalroute rev4-tree-report

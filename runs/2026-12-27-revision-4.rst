@@ -1,5 +1,5 @@
-Revision 4: the 125 MHz grade, four routed runs
-===============================================
+Revision 4: the 125 MHz grade, four routed runs and the closing ECO
+==================================================================
 
 Revision 4 is revision 3's function at an 8.0 ns core clock (plan, section Revision 4, the 125 MHz grade).
 Four runs were routed in the working build, each from synthesis or from a copy of an earlier run's
@@ -9,7 +9,7 @@ which equals sign-off's extraction at slow.
 
 .. image:: 2026-12-27-revision-4.png
 
-The picture is run D's routed database before its timing ECO, which did not finish (below).
+The picture is run F's final database, after the timing ECO and its repair stage (below).
 
 Before the first run
 --------------------
@@ -55,7 +55,8 @@ dd4e227) added the compactor change, the tie cells beside their pins and the SRA
 at 5 and 6 threads. Run C (variant ``rev4c``) was run B's placement with a setup margin of 0.25 ns for
 the repairs from the placement stage's repairs on. Run D (variant ``rev4``) is run B's settings from the
 sources at 6 threads for every stage; its databases are the same files as run B's through the tree, and its
-routed figures equal run B's. Run D was not signed off, since its timing ECO did not finish.
+routed figures equal run B's. Run D's timing ECO did not close; runs E and F below closed it on run D's
+routed database.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +175,171 @@ data and 19 into its bypass word, and 7 from the sweeper into the compactor's wi
 route has made these nets much longer. Which of its changes did so (its 303 rerouted nets, the 13 trunk
 nets laid again, or the 155 cells moved or added) was not traced.
 
+Runs E and F: the timing ECO closed
+-----------------------------------
+
+Runs E and F take run D's routed database (the same file) through the timing ECO with three changes,
+each behind a setting that only ``make rev4-eco`` gives, so that the released revisions' ECO is
+unchanged. Both ran at 6 threads.
+
+The cause of -0.386 ns. The ECO's design repair, with its 25% margins on slew and capacitance, split 80
+nets with 65 buffers. Among them were bank 5's read-word nets, which run about 1 mm from the read-word
+register beside the SRAM (x = 2,337 um) to the merge logic (x = 1,920 um) and on to the four slot
+registers of the compactor (y = 810 um). The route's antenna diodes on such a net sit beside its far loads.
+Design repair counts them as loads, and it kept them on the driver's side while the real loads moved
+behind the new buffer, so that after the ECO's route ``rd_word[23]`` still drove the whole span to three
+diodes (190 fF, 1.2 ns of slew) and its new ``sg13g2_buf_1`` drove a second wire over the same span (246
+fF, 1.55 ns), 1.2 ns later than before the ECO on a path into the SRAM's write data. The ECO now takes the
+route's diodes off every net that it routes again (``ECO_FREE_DIODES``: 86 on run E) and lets its antenna
+repair put back what the new wires need (25 violations, then 2, then none). Its first try stopped the
+antenna session (a segmentation fault in ``RepairAntennas::setDiodeLoc``): the flow's routes name their
+diodes ``ANTENNA_1`` on without a gap, and the gaps left by the removal seem to make the repair's next name
+one already taken. With the remaining diodes numbered 1 to N again the session passed. After the ECO,
+setup at slow was -0.010 ns at one endpoint (sign-off's timing on that database: -0.009939 ns,
+``u_chain_sweeper.entry_valid`` to ``groups_above[29]``), against +0.063 ns on the ECO's own estimates.
+
+The last 10 ps. The repair stage after the last route judged slew, capacitance and hold on its own
+extraction, but not setup. For revision 4 it now also sizes cells where setup at slow misses on that
+extraction, to 0.05 ns of slack, the flow's margin (``ECO_SETUP_SLACK``), with buffering, cloning and pin
+swaps left out so that no net is made; the nets of each resized cell are routed again. Its first try
+stopped the session (a segmentation fault in ``GlobalRouter::addDirtyNet`` on the first resize) until the
+global router had its incremental state. On run E it resized three cells (``_31160_`` to
+``sg13g2_a21o_2``, ``fanout7512`` and ``fanout7462`` to ``sg13g2_buf_2``): +0.058 ns by its estimate, +0.056
+ns routed, and the next round found no miss. The sign-off of run E's database (``--record``, in
+build/signoff/rev4_record) then passed 29 checks and failed one: ``clocks``, with ``spare_89_5/CLK`` at
+186.61 ps at typical against 150.
+
+The clock pin. The ECO buffers each clock pin over 0.13 ns of slew at slow, one pin after another, with the
+timer's estimates of the nets that it has just changed. ``spare_90_13`` and ``spare_89_5`` share a leaf
+net of ``clk_core`` 450 um from its buffer (0.241 ns at slow on each before the ECO); once the buffer for
+``spare_90_13`` had changed the net, its estimate put ``spare_89_5`` under the bar, and the routed pin read
+0.229 ns at slow. The repair stage now also buffers each register clock pin over 0.13 ns at slow on its
+extraction (``ECO_CLOCK_SLEW``). Run F, from the sources of the ECO on, found two such pins
+(``spare_89_5`` and ``spare_5_7``) beside the same three resizes, and the next round found no miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ECO's extraction at slow unless named)
+     - run D
+     - run E
+     - run F
+   * - routed, before the ECO: setup at slow, hold at fast (ns)
+     - -0.014, +0.009
+     - -0.014, +0.009
+     - -0.014, +0.009
+   * - after the timing ECO: setup at slow, hold at fast (ns)
+     - -0.386 (total -6.159), -0.022
+     - -0.010 (total -0.010), +0.013
+     - -0.010 (total -0.010), +0.013
+   * - antenna diodes taken off, then violations by round
+     - none, 20, 1, 0
+     - 86, 25, 2, 0
+     - 86, 25, 2, 0
+   * - repair stage: rounds, repairs
+     - 1 round, 1 delay cell
+     - 1 round, 3 resizes
+     - 1 round, 3 resizes and 2 clock buffers
+   * - after the repair stage: setup at slow, hold at fast (ns)
+     - not signed off
+     - +0.056, +0.013
+     - +0.056, +0.013
+
+Sign-off of run F
+-----------------
+
+``make rev4-signoff-record`` (``signoff run signoff/coboconk_rrg_rev4.toml --record``, 6 threads, 41 minutes)
+on run F's final database wrote revision 4's row of runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 220 s
+   PASS  clocks       22 of 22 items passed, 352 s
+   PASS  power        5 of 5 items passed, 363 s
+   PASS  ir           2 of 2 items passed, 518 s
+   PASS  lvs          11 of 11 items passed, 733 s
+   PASS  mutants      2 of 2 items passed, 765 s
+   PASS  drc          3 of 3 items passed, 2423 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=7.1159e+05 wire_length_um=2.9649e+06 power_mw=26.151 period_ns=8
+            setup_slack_ns=0.056246 hold_slack_ns=0.032699 timed_endpoints=24727 ...
+   SIGNOFF PASS coboconk_rrg_rev4: 30 passed; not applicable: frozen, levels, faults, record
+
+The maximal deck ran, with no marker. The mutant check caught 28 of 30 mutants; the survivors are
+revision 3's two (the README gives the reasons). Every project check passed on the same database with
+that run's extraction (``make rev4-checks``): clock skew at slow 0.552 ns (``clk_core``), 0.244 and
+0.044 ns, at fast 0.287, 0.114 and 0.028 ns; core insertion 2.403 ns at slow and 1.102 ns at fast; the
+spares at 2.14% of the routed cell area, 138.8 um at the farthest, 77 flops (63 core, 11 control, 3 link)
+in chains of their own clock; eight chains of 5,312 flops shifted clean in simulation; 83 clock gates
+open in test mode. ``make rev4-views`` built and checked its views and compared its LEF with revision
+1's: the same outline, all 268 signal pin shapes and all 222 supply strap shapes.
+
+Against revision 3 (record release-1.1, sign-off's figures; power groups from ``make power-breakdown``,
+runs/2026-12-27-power-breakdown-rev4.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision 3 at 117.5 MHz
+     - revision 4 at 125 MHz
+   * - setup at slow, hold (ns)
+     - +0.109, +0.048
+     - +0.056, +0.033
+   * - workload power at typical (mW)
+     - 24.44
+     - 26.15
+   * - clock tree, flip-flops, SRAMs, other logic (mW)
+     - 10.40, 7.25, 6.05, 0.73
+     - 10.97, 7.89, 6.43, 0.85
+   * - cell area (um2), synthesized cells
+     - 705,255, 28,591
+     - 711,593, 31,666
+   * - wire length (m)
+     - 3.57
+     - 2.96
+   * - static IR drop
+     - 0.16% (1.89 mV)
+     - 0.17% (2.04 mV)
+   * - worst clock-pin slew at typical (ps)
+     - 78
+     - 79
+
+Hold cells by kind on run F's final database, with its sign-off extraction (``make hold-kinds``; run D's
+column above is before the ECO, with the ECO's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind, launching to capturing clock
+     - revision 3 (release 1.1)
+     - revision 4, run F
+   * - SRAM input, core to core
+     - 1,117
+     - 957
+   * - SRAM input, control to core
+     - 342
+     - 285
+   * - SRAM input, link to link
+     - 10
+     - 10
+   * - functional, core to core
+     - 81
+     - 85
+   * - functional, core to control
+     - 0
+     - 107
+   * - functional, control to core and control to control
+     - 26
+     - 44
+   * - scan shift
+     - 287
+     - 360
+   * - all
+     - 1,863
+     - 1,848
+
 Partial sign-off of run C
 -------------------------
 
@@ -240,10 +406,16 @@ also delay a functional path, since they sit on a flop's output before it branch
 Left open
 ---------
 
-- Revision 4's timing ECO, which now finishes but leaves -0.386 ns of setup at slow, and so its sign-off,
-  its record row, its views and its LEF check.
-- Release 1.2, the clean-checkout ``make signoff`` of all five revisions, has not been run, and
-  ``make signoff`` does not yet build revision 4.
+- Release 1.2, the clean-checkout ``make signoff`` of all five revisions, has not been run. ``make
+  signoff`` now builds revision 4 in a third branch beside revisions 1 and 3; run F was made in the working
+  build from run D's routed database, and the release is to rebuild it from the sources.
+- The ECO's repair stage on run E was started again from its own first round after the sizing's crash,
+  without the steps before it; run F ran the ECO whole.
+- The antenna repair's naming of its diodes is inferred from the names and from the crash, not read in its
+  source.
+- The control clock arrives 0.113 ns before the core clock at slow (0.045 ns in revision 3), and the 107
+  delay cells on core-to-control paths follow from it; the trees were not balanced again for revision 4.
+- ``clk_core``'s skew at slow is 0.552 ns against the limit of 0.6 ns, closer than revision 3's 0.489.
 - The scan chains are stitched by location before the tree; the shift paths' hold cells stay.
 - Detailed routing still takes two rounds of antenna repair, on long Metal2 and Metal3 wires.
 - The ECO's fast-corner extraction (``flow/eco_extract.tcl``) carries less capacitance than sign-off's:

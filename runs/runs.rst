@@ -356,3 +356,23 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations; DRC and LVS not run
      - not noted
      - 2026-12-27-revision-4
+   * - revision 4, run E: run D's routed database, the ECO with the route's diodes off its rerouted nets and setup sizing in its repair stage
+     - the commit that adds this row, less its clock-pin repair; working build, 6 threads
+     - timing ECO and repair stage; whole sign-off with ``--record``: clocks failed (one spare flop's clock pin at 186.61 ps at typical), 29 checks passed
+     - +0.056
+     - 0.000
+     - +0.033
+     - none
+     - 0 router violations, DRC passed (maximal deck), LVS passed
+     - 711,550 (sign-off)
+     - 2026-12-27-revision-4
+   * - revision 4, run F: run E with the clock-pin repair, the ECO run whole
+     - the commit that adds this row; working build, 6 threads
+     - timing ECO and repair stage; SIGNOFF PASS with ``--record`` (30 checks), every project check, views and LEF check
+     - +0.056
+     - 0.000
+     - +0.033
+     - none
+     - 0 router violations, DRC passed (maximal deck), LVS passed
+     - 711,593 (sign-off)
+     - 2026-12-27-revision-4

@@ -1,6 +1,6 @@
 # Coboconk-RRG
 
-Coboconk-RRG is the region request generator of a collider timing-layer trigger ASIC. It takes trigger objects on a 64-bit valid/ready stream, looks up the detector modules that each object's position bin covers, computes a time window for every module in eight window lanes, and merges the windows into eight two-port window banks. An end-of-event marker starts a sweep of the banks in readout-chain order, and the requests go through a dual-clock FIFO to the readout-request link. The block is one flat level, `coboconk_rrg`, in IHP SG13G2 at 117.5 MHz, with 14 SRAMs and about 43,000 placed cells. A 125 MHz grade, revision 4, is routed but not yet signed off.
+Coboconk-RRG is the region request generator of a collider timing-layer trigger ASIC. It takes trigger objects on a 64-bit valid/ready stream, looks up the detector modules that each object's position bin covers, computes a time window for every module in eight window lanes, and merges the windows into eight two-port window banks. An end-of-event marker starts a sweep of the banks in readout-chain order, and the requests go through a dual-clock FIFO to the readout-request link. The block is one flat level, `coboconk_rrg`, in IHP SG13G2 at 117.5 MHz, with 14 SRAMs and about 43,000 placed cells. A 125 MHz grade, revision 4, is signed off in the working build; release 1.2, the one clean run of all five revisions, has not been made yet.
 
 ![routed layout of revision 3 in the release 1.1 run](runs/2026-12-27-release-1.1.png)
 
@@ -8,38 +8,38 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 **Revision 3** takes revision 2's function (change A) with 38 clock gates added in the RTL (`eco/rev3_clock_gates.patch`) and a clock tree built for power, and drops into revision 1's place on the chip: the same die, pins and supply straps (its LEF is checked against revision 1's). Its workload power at typical is 24.44 mW against 34.41 mW for revision 1 (-29%; the target is at most 27.5 mW, `signoff/coboconk_rrg_rev3.limits.toml`). Change B is not in revision 3: it stays a metal-only option while it awaits the trigger group's approval, signed off and handed off as revision 2 with change B, and for revision 3 left to its spares (its spare map lists them; change B has not been built on them).
 
-**Revision 4** is the 125 MHz speed grade: revision 3's function at an 8.0 ns core clock and a 16.0 ns control clock, as a new mask set in revision 1's place on the chip, with its own configuration (`signoff/coboconk_rrg_rev4.toml` with the locked limits `signoff/coboconk_rrg_rev4.limits.toml`, `flow/config_rev4.mk`, `constraints/coboconk_rrg_rev4_func.sdc`) and one RTL change on a patched copy, the compactor's head and next copies (`eco/rev4_compactor.patch`, review R27 to R32). It is not signed off. Its routed database (run D of record revision-4, commit d144888's settings) reads -0.014 ns of setup at slow and +0.009 ns of hold at fast with the ECO's extraction before the timing ECO, where revision 3's database timed at 8.0 ns failed by -0.387 ns; but its timing ECO does not close it. The ECO first stopped in the route after its antenna diodes, on router errors (DRT-0053 and DRT-0218) that come in any later route of the session in which ruled wires were held; with the antenna repair and fill in a session of their own (`flow/eco_antennas.tcl`) it finishes, but at -0.386 ns of setup at slow, where its route has lengthened bank 5's read-word nets (record revision-4). A partial sign-off of an earlier routed run without its ECO gave 26.09 mW of workload power at 125 MHz against the limit of 27.5 mW. Its bench passes at 8.0 ns with the same cycle figures. Release 1.2, the one clean `make signoff` of all five revisions, has not been run.
+**Revision 4** is the 125 MHz speed grade: revision 3's function at an 8.0 ns core clock and a 16.0 ns control clock, as a new mask set in revision 1's place on the chip, with its own configuration (`signoff/coboconk_rrg_rev4.toml` with the locked limits `signoff/coboconk_rrg_rev4.limits.toml`, `flow/config_rev4.mk`, `constraints/coboconk_rrg_rev4_func.sdc`) and one RTL change on a patched copy, the compactor's head and next copies (`eco/rev4_compactor.patch`, review R27 to R32). Its whole sign-off with `--record` (run F of record revision-4, in the working build from the settings of this README's commit) gave SIGNOFF PASS: 30 checks passed, the maximal DRC deck and LVS among them, setup +0.056 ns at slow and hold +0.033 ns, and 26.15 mW of workload power at 125 MHz against the limit of 27.5 mW; every project check passed on its database, and its views were built and checked, with its LEF equal to revision 1's in outline, every pin and every supply strap. Its routed database read -0.014 ns before the timing ECO, and the ECO now leaves it at +0.056 ns: the ECO takes the route's antenna diodes off the nets that it routes again, where before its buffers left the drivers wired to far diodes (-0.386 ns), and its repair stage after the last route sizes cells where setup misses and buffers clock pins with a slow edge, on its own extraction. Release 1.2, the one clean `make signoff` of all five revisions, which now builds revision 4 in a third branch, has not been run yet, so revision 4 is not yet released.
 
 **Release 1.0** was the clean-checkout `make signoff` of commit 3249a77 (record release-1.0), which signed off revisions 1, 2 and 2 with change B with the kit's smaller deck. Release 1.1 rebuilt those three with the same settings; their databases and figures are unchanged.
 
 ## Targets and results
 
-Figures come from the release 1.1 run, the clean-checkout `make signoff` of commit 5b68039 (record release-1.1), unless the source says otherwise. Revision 1's figures there equal release 1.0's, since its databases are the same files. Clock-tree figures use sign-off's extracted parasitics. Both respins keep every cell and every layer through Cont of revision 1, so only their timing, power and spare use can differ. Revision 3 is a new mask set with its own synthesis, placement and tree. Revision 4's column is from its routed runs in the working build (record revision-4), not from a sign-off.
+Figures come from the release 1.1 run, the clean-checkout `make signoff` of commit 5b68039 (record release-1.1), unless the source says otherwise. Revision 1's figures there equal release 1.0's, since its databases are the same files. Clock-tree figures use sign-off's extracted parasitics. Both respins keep every cell and every layer through Cont of revision 1, so only their timing, power and spare use can differ. Revision 3 is a new mask set with its own synthesis, placement and tree. Revision 4's column is from its whole sign-off with `--record` and the project's checks on its timing ECO's database in the working build (run F of record revision-4), at the settings of this README's commit; release 1.2 is to repeat it.
 
-| target | required | revision 1 | revision 2 | revision 2 with change B | revision 3 | revision 4 (not signed off) | source |
+| target | required | revision 1 | revision 2 | revision 2 with change B | revision 3 | revision 4 (run F, working build) | source |
 |---|---|---|---|---|---| --- |---|
 | object interval | at most 8 cycles | 8 | 8 | 8 | 8 | 8 | bench, workload run |
 | object to last window write | at most 19 cycles | 19 | 19 | 19 | 19 | 19 | bench, latency monitor |
 | marker to first request in the FIFO | at most 7 cycles | 6 | 6 | 6 | 6 | 6 | bench, latency monitor |
 | event at 400 kHz | at most 293 cycles (312 at 125 MHz) | 280 | 280 | 280 | 280 | 280 (at most 312 at 125 MHz) | bench, latency monitor |
-| setup at slow, 5% OCV, extracted | met | +0.083 ns | +0.083 ns | +0.083 ns | +0.109 ns | -0.014 ns routed before the ECO, -0.386 ns after it (run D), at 8.0 ns | sign-off |
-| hold at slow and fast, extracted | met | +0.097 ns | +0.097 ns | +0.097 ns | +0.048 ns | +0.009 ns at fast routed before the ECO (run D) | sign-off |
-| clock skew per domain | at most 0.6 ns | clk_core 0.459 ns, clk_ctrl 0.245, clk_link 0.239 at slow; 0.278, 0.140, 0.128 at fast | same tree | same tree | clk_core 0.489 ns, clk_ctrl 0.260, clk_link 0.207 at slow; 0.250, 0.115, 0.105 at fast | clk_core 0.462 ns at slow by estimate after the tree (run D) | check-clocktree with sign-off's SPEF |
-| core insertion delay | at most 3.0 ns | 2.253 ns at slow, 1.075 ns at fast | same tree | same tree | 2.351 ns at slow, 1.085 ns at fast | not measured | check-clocktree with sign-off's SPEF |
-| clock-pin slew | at most 150 ps at typical | 68 ps | 68 ps | 68 ps | 78 ps | 203 ps at four spare flops before the ECO (run C), which the ECO buffers | sign-off clocks |
-| slew, capacitance, fanout | within the kit's limits | pass | pass | pass | pass | not judged | sign-off electrical |
-| static IR drop | at most 3% per rail | 0.16% (1.87 mV) | 0.16% | 0.16% | 0.16% (1.89 mV) | passed before the ECO (run C) | sign-off ir |
-| starting utilization | 52% | 51.8% at the floorplan | same | same | 51.9% at the floorplan | revision 3's floorplan | check-floorplan |
+| setup at slow, 5% OCV, extracted | met | +0.083 ns | +0.083 ns | +0.083 ns | +0.109 ns | +0.056 ns at 8.0 ns | sign-off |
+| hold at slow and fast, extracted | met | +0.097 ns | +0.097 ns | +0.097 ns | +0.048 ns | +0.033 ns | sign-off |
+| clock skew per domain | at most 0.6 ns | clk_core 0.459 ns, clk_ctrl 0.245, clk_link 0.239 at slow; 0.278, 0.140, 0.128 at fast | same tree | same tree | clk_core 0.489 ns, clk_ctrl 0.260, clk_link 0.207 at slow; 0.250, 0.115, 0.105 at fast | clk_core 0.552 ns, clk_ctrl 0.244, clk_link 0.044 at slow; 0.287, 0.114, 0.028 at fast | check-clocktree with sign-off's SPEF |
+| core insertion delay | at most 3.0 ns | 2.253 ns at slow, 1.075 ns at fast | same tree | same tree | 2.351 ns at slow, 1.085 ns at fast | 2.403 ns at slow, 1.102 ns at fast | check-clocktree with sign-off's SPEF |
+| clock-pin slew | at most 150 ps at typical | 68 ps | 68 ps | 68 ps | 78 ps | 79 ps | sign-off clocks |
+| slew, capacitance, fanout | within the kit's limits | pass | pass | pass | pass | pass | sign-off electrical |
+| static IR drop | at most 3% per rail | 0.16% (1.87 mV) | 0.16% | 0.16% | 0.16% (1.89 mV) | 0.17% (2.04 mV) | sign-off ir |
+| starting utilization | 52% | 51.8% at the floorplan | same | same | 51.9% at the floorplan | 52.0% at the floorplan | check-floorplan |
 | outline | about 1.5:1, rectangular | 1.491:1, 2801.28 x 1878.66 um die (5.263 mm2) | same | same | same die | same die | check-floorplan, sign-off goals |
-| drop-in | revisions 3 and 4 in revision 1's place | | | | outline, all 268 signal pin shapes and all 222 supply strap shapes of revision 1's LEF | pins placed from revision 1's (flow/pins_rev1.tcl); LEF not built | check-lef on the views |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation, no open | no router violation, no open | no router violation, no open | no router violation | no router violation before the ECO | sign-off routing |
-| power grid | Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape | same | same | no TopMetal2 shape | revision 3's grid | check-topmetal2 |
-| spare cells | 2% of cell area, within 150 um, gates and scan flops on the clock tree and in the chains | 2.11% of the routed cell area, 139.7 um worst distance, 77 flops (65 core, 8 control, 4 link) in chains of their own clock | one gate used | nine used | 2.06%, 140.4 um, 73 flops (61 core, 7 control, 5 link) in chains of their own clock | 2.63% of the placed area for a growth of 1.25; routed share not judged | check-spares on the ECO's database |
-| scan | every flop in a chain, shift simulated | 8 chains, 5,278 flops, all shift clean | same cells | same cells | 8 chains, 5,274 flops, all shift clean | 8 chains, 5,312 flops; shift not simulated | check-scanshift on the ECO's database |
-| test mode | every clock gate open in test mode | 45 gates | not run on the respins, which add no gate | not run | 83 gates | 83 gates (RTL check in CI) | check-testmode |
-| power in the workload | reported; revisions 3 and 4 at most 27.5 mW | 34.41 mW | 34.41 mW | 34.41 mW | 24.44 mW | 26.09 mW at 125 MHz before the ECO (run C), limit 27.5 mW | sign-off power |
-| LVS | clean | pass | pass | pass | pass | not run | sign-off lvs |
-| DRC | clean, no waiver | pass, maximal deck (862 rules) | pass, maximal deck | pass, maximal deck | pass, maximal deck | not run | sign-off drc |
+| drop-in | revisions 3 and 4 in revision 1's place | | | | outline, all 268 signal pin shapes and all 222 supply strap shapes of revision 1's LEF | outline, all 268 signal pin shapes and all 222 supply strap shapes of revision 1's LEF | check-lef on the views |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation, no open | no router violation, no open | no router violation, no open | no router violation | no router violation | sign-off routing |
+| power grid | Metal5 and TopMetal1, no TopMetal2 | no TopMetal2 shape | same | same | no TopMetal2 shape | no TopMetal2 shape | check-topmetal2 |
+| spare cells | 2% of cell area, within 150 um, gates and scan flops on the clock tree and in the chains | 2.11% of the routed cell area, 139.7 um worst distance, 77 flops (65 core, 8 control, 4 link) in chains of their own clock | one gate used | nine used | 2.06%, 140.4 um, 73 flops (61 core, 7 control, 5 link) in chains of their own clock | 2.14%, 138.8 um, 77 flops (63 core, 11 control, 3 link) in chains of their own clock, sized for a growth of 1.25 | check-spares on the ECO's database |
+| scan | every flop in a chain, shift simulated | 8 chains, 5,278 flops, all shift clean | same cells | same cells | 8 chains, 5,274 flops, all shift clean | 8 chains, 5,312 flops, all shift clean | check-scanshift on the ECO's database |
+| test mode | every clock gate open in test mode | 45 gates | not run on the respins, which add no gate | not run | 83 gates | 83 gates | check-testmode |
+| power in the workload | reported; revisions 3 and 4 at most 27.5 mW | 34.41 mW | 34.41 mW | 34.41 mW | 24.44 mW | 26.15 mW at 125 MHz (limit 27.5 mW) | sign-off power |
+| LVS | clean | pass | pass | pass | pass | pass | sign-off lvs |
+| DRC | clean, no waiver | pass, maximal deck (862 rules) | pass, maximal deck | pass, maximal deck | pass, maximal deck | pass, maximal deck | sign-off drc |
 | metal-only respin | at most 30 spare gates, no cell added, moved or resized, empty XOR through Cont | | 1 spare gate (`spare_50_5`), XOR empty, frozen cells | 9 spare cells (one flop, eight gates), XOR against revision 1 empty, frozen cells | a full mask set | a full mask set | respin-gates, respin-xor, sign-off frozen and goals |
 
 Revision 3 against revision 1 (record release-1.1, power groups from `make power-breakdown`): the clock network falls from 16.40 to 10.40 mW, as 1,008 leaves became `sg13g2_buf_4` and 114 `sg13g2_buf_8` where revision 1 had 1,315 `sg13g2_buf_16`, and the flip-flops from 11.24 to 7.25 mW behind the 38 new clock gates; the SRAMs stay at 6.05 mW. Delay cells and hold buffers: 1,863 against 1,858. The tree's clock latency at the ports changes (see the integration notes, section Revision 3). Records revision-3 and tree-power give the four routed runs and the tree experiments that led there.
@@ -54,9 +54,9 @@ Closed: the interface specification, the plan and its review table (R1 to R32, R
 
 Closed for release 1.0: the spare share, sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.459 ns at slow against the 0.595 ns of an earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; the double-width rule on the clock trunk nets, held through the timing ECO, its repairs and both respins (record eco-open-trunks); `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; change B's specification, review (R20 to R24), patches and script; and the release run itself: one clean-checkout `make signoff` of 3249a77 that signed off all three revisions with every project check passing and built and checked their views, and `signoff run --release` with SIGNOFF PASS on each configuration (record release-1.0).
 
-Closed for release 1.1: revision 3, signed off in the release run at every target, 24.44 mW included, with its own configuration (`signoff/coboconk_rrg_rev3.toml`), its views and the drop-in check of its LEF against revision 1's, which fails on a moved pin; the workload power breakdown by tree level and buffer size, clock gate, unit and SRAM port (runs/2026-12-27-power-breakdown.rst for revision 1, runs/2026-12-27-power-breakdown-rev3.rst for revision 3); the reasons for `ABC_AREA = 1` and `GPL_TIMING_DRIVEN = 0`, written beside them in flow/config_rev3.mk; the kit's maximal DRC deck in every configuration's sign-off, with no marker on any of the four GDS; and the release run itself (record release-1.1). signoff/pending was empty for that run; it now lists revision 4's open items and release 1.2.
+Closed for release 1.1: revision 3, signed off in the release run at every target, 24.44 mW included, with its own configuration (`signoff/coboconk_rrg_rev3.toml`), its views and the drop-in check of its LEF against revision 1's, which fails on a moved pin; the workload power breakdown by tree level and buffer size, clock gate, unit and SRAM port (runs/2026-12-27-power-breakdown.rst for revision 1, runs/2026-12-27-power-breakdown-rev3.rst for revision 3); the reasons for `ABC_AREA = 1` and `GPL_TIMING_DRIVEN = 0`, written beside them in flow/config_rev3.mk; the kit's maximal DRC deck in every configuration's sign-off, with no marker on any of the four GDS; and the release run itself (record release-1.1). signoff/pending was empty for that run, and is empty again now that revision 4 passes.
 
-In progress for revision 4 (records revision-4, rev4-paths-rev3-at-8ns, rev4-paths-routed and rev4-grt-compare): the limits copied and checked by the lock; its functional SDC written from revision 1's by `scripts/speed_grade_sdc.py`, with a CI check that it is what the script writes, and that check's failure on a changed revision 1 SDC; a `design.json` copy with the 8.0 and 16.0 ns clocks, so that its bench, coverage and mutants run at 125 MHz (they pass: interval 8, object latency 19, marker 6, event 280 cycles against 312; 28 of 30 mutants); the path groups of revision 3's database at 8.0 ns with what limits each and its fix (plan, section Revision 4); `ABC_AREA = 0` and `GPL_TIMING_DRIVEN = 0` judged at 8.0 ns; wire estimates fitted to sign-off's extraction (`flow/rc_fitted.tcl` by `make rc-fit`), which brought the global route's estimate of run B's worst slack to +0.016 ns against -0.014 ns routed, where the platform's values read -0.817 ns; the SRAM clock pins one level up the tree (1,674 delay cells from the tree's hold repair against 1,828); tie cells beside their pins (the global route's antenna diodes from 439 to 213, detailed routing from four antenna rounds to two). Open for revision 4: its timing ECO, which finishes at -0.386 ns of setup at slow (from -0.014 before it), and so its sign-off, record row, views and LEF check; `make signoff` does not build it yet; the scan shift's hold cells (the chains are stitched before the tree); the two remaining antenna rounds on long Metal2 and Metal3 wires.
+Closed for revision 4 in the working build, not yet released (records revision-4, rev4-paths-rev3-at-8ns, rev4-paths-routed and rev4-grt-compare): the limits copied and checked by the lock; its functional SDC written from revision 1's by `scripts/speed_grade_sdc.py`, with a CI check that it is what the script writes, and that check's failure on a changed revision 1 SDC; a `design.json` copy with the 8.0 and 16.0 ns clocks, so that its bench, coverage and mutants run at 125 MHz (they pass: interval 8, object latency 19, marker 6, event 280 cycles against 312; 28 of 30 mutants); the path groups of revision 3's database at 8.0 ns with what limits each and its fix (plan, section Revision 4); `ABC_AREA = 0` and `GPL_TIMING_DRIVEN = 0` judged at 8.0 ns; wire estimates fitted to sign-off's extraction (`flow/rc_fitted.tcl` by `make rc-fit`), which brought the global route's estimate of run B's worst slack to +0.016 ns against -0.014 ns routed, where the platform's values read -0.817 ns; the SRAM clock pins one level up the tree (1,674 delay cells from the tree's hold repair against 1,828); tie cells beside their pins (the global route's antenna diodes from 439 to 213, detailed routing from four antenna rounds to two); the timing ECO for revision 4, with the antenna repair and fill in a session of their own, the route's diodes taken off the nets that it routes again (the cause of its earlier -0.386 ns), and a repair stage that also sizes cells where setup misses and buffers clock pins with a slow edge on its own extraction (each behind a setting of `make rev4-eco`, so that the released revisions' ECO is unchanged); its whole sign-off with `--record` (SIGNOFF PASS, run F), its row in runs/signoff.csv, every project check, its views and the LEF check; `make signoff` building it in a third branch. Open for revision 4: release 1.2, the clean-checkout `make signoff` that is to rebuild it from the sources with the other four and sign it off with `record` compared; the scan shift's hold cells (the chains are stitched before the tree); the two remaining antenna rounds on long Metal2 and Metal3 wires; the control clock 0.113 ns ahead of the core clock at slow, with 107 delay cells on core-to-control paths; `clk_core`'s skew at 0.552 ns against 0.6.
 
 Open: change B is ready and signed off, and waits only for the trigger group's approval. The views check allows the stand-alone SDC 0.1 ps against the project's constraints: in earlier runs the timer read the same scan-mode endpoint of the same database 1 fs apart in one run and 36 fs in another, and the cause was not traced; in the release 1.1 run the largest difference was 8 fs (record clean-signoff, record release-1.1). Revision 3's row in runs/signoff.csv was written by a partial sign-off of run 4 (`--record --only bench,size,placement,routing,power,slack,exceptions,constrained`, the checks that give the 19 recorded figures); the release run's whole sign-off of the same database then matched all 21 items of `record`. The exit status of the release run's `make signoff` was not captured, since it ran detached; its log has no make error line (record release-1.1).
 
@@ -71,7 +71,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make ci` | the test command: bench, coverage and mutants of revisions 1, 3 and 4 (revision 4 at 8.0 ns), the check of revision 4's generated SDC, the flow through global placement with its checks, the early sign-off of the placed database, the floorplan, scan, four-state and test-mode checks of both, and their failures on bad inputs |
 | `make place`, `make cts`, `make route`, `make final` | the flow stage by stage (results in build/flow) |
 | `make eco` | the timing ECO on the routed database, the open-net stage, and the repairs after the last route (`make eco-repair`), written as the variant `eco` |
-| `make signoff` | every revision from the sources, in two branches: the flow to GDS and the timing ECO of revision 1, then `signoff run signoff/coboconk_rrg.toml` in both modes on the ECO's database with the project's checks and their failing cases beside the respins of revision 2 and of revision 2 with change B, each with its XOR, gate count and sign-off under its own configuration; beside that branch, revision 3's flow, ECO and sign-off with its checks; then the views of all four and the drop-in check of revision 3's LEF; record compares with runs/signoff.csv. Thread counts: NUM_CORES (revision 1), REV3_CORES, RESPIN_CORES |
+| `make signoff` | every revision from the sources, in three branches: the flow to GDS and the timing ECO of revision 1, then `signoff run signoff/coboconk_rrg.toml` in both modes on the ECO's database with the project's checks and their failing cases beside the respins of revision 2 and of revision 2 with change B, each with its XOR, gate count and sign-off under its own configuration; beside that branch, revision 3's flow, ECO and sign-off with its checks, and revision 4's; then the views of all five and the drop-in checks of revision 3's and revision 4's LEF; record compares with runs/signoff.csv. Thread counts: NUM_CORES (revision 1), REV3_CORES, REV4_CORES (6 unless set), RESPIN_CORES. For a release: `make signoff NUM_CORES=8 REV3_CORES=7 REV4_CORES=6 RESPIN_CORES=4 > LOG 2>&1; echo $? > LOG.status`, so that the exit status stands in a file beside the log |
 | `make signoff-record`, `make respin-signoff-record` | a whole sign-off that writes its figures to runs/signoff.csv, after a change that moves them |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
 | `make respin`, `make respin-synth`, `make respin-xor`, `make respin-gates`, `make respin-equiv`, `make respin-signoff` | revision 2 on revision 1's database, the netlist of the patched RTL, the layer XOR through Cont, the count of spare gates used, sign-off's equivalence, and the whole sign-off |
