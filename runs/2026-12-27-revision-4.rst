@@ -1,5 +1,5 @@
 Revision 4: the 125 MHz grade, four routed runs and the closing ECO
-==================================================================
+===================================================================
 
 Revision 4 is revision 3's function at an 8.0 ns core clock (plan, section Revision 4, the 125 MHz grade).
 Four runs were routed in the working build, each from synthesis or from a copy of an earlier run's
@@ -273,7 +273,10 @@ that run's extraction (``make rev4-checks``): clock skew at slow 0.552 ns (``clk
 spares at 2.14% of the routed cell area, 138.8 um at the farthest, 77 flops (63 core, 11 control, 3 link)
 in chains of their own clock; eight chains of 5,312 flops shifted clean in simulation; 83 clock gates
 open in test mode. ``make rev4-views`` built and checked its views and compared its LEF with revision
-1's: the same outline, all 268 signal pin shapes and all 222 supply strap shapes.
+1's: the same outline, all 268 signal pin shapes and all 222 supply strap shapes. The endpoints within
+0.2 ns of setup after the ECO, by path group, are at the end of ``runs/2026-12-27-rev4-paths-routed.rst``:
+the compactor's head and next copies to its queue state set the slack (+0.056 ns, 13 endpoints), then
+the sweeper's entry flag to its group flags (+0.089 ns) and the window SRAMs' read data (+0.116 ns).
 
 Against revision 3 (record release-1.1, sign-off's figures; power groups from ``make power-breakdown``,
 runs/2026-12-27-power-breakdown-rev4.rst):
