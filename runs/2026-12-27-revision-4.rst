@@ -401,10 +401,8 @@ extraction).
      - 1,777
 
 The SRAM inputs' cells fell by 242 with the SRAM clocks one level up. The 107 cells on core-to-control
-paths are new: the control tree's root buffers put its mean arrival at 2.262 ns against the core's 2.342
-ns by estimate, and the paths from core registers into control registers then need hold delay, which the
-balance of the two trees was meant to avoid; it was not looked into further. 57 of the scan-shift cells
-also delay a functional path, since they sit on a flop's output before it branches.
+paths are new; the list at the end traces them to the table readback and the hold margin of the
+repairs before routing. 57 of the scan-shift cells also delay a functional path, since they sit on a flop's output before it branches.
 
 Left open
 ---------
@@ -416,8 +414,12 @@ Left open
   without the steps before it; run F ran the ECO whole.
 - The antenna repair's naming of its diodes is inferred from the names and from the crash, not read in its
   source.
-- The control clock arrives 0.113 ns before the core clock at slow (0.045 ns in revision 3), and the 107
-  delay cells on core-to-control paths follow from it; the trees were not balanced again for revision 4.
+- The 107 delay cells on core-to-control paths are all on the table readback, from
+  ``u_region_expander.table_rdata`` into ``u_ctrl_regs.table_wdata`` (``make hold-kinds`` with its
+  detail file on run F). On bit 5, with sign-off's extraction at fast, the data leaves the table register
+  at 0.936 ns, its ``sg13g2_dlygate4sd3_1`` adds 0.243 ns, and hold is met by 0.355 ns, so the path would
+  keep about 0.11 ns without the cell. The flow's hold repair before routing put them in at its margin of
+  0.1 ns on estimates; they cost area and leakage but no timing, and were left in. Revision 3 has none there.
 - ``clk_core``'s skew at slow is 0.552 ns against the limit of 0.6 ns, closer than revision 3's 0.489.
 - The scan chains are stitched by location before the tree; the shift paths' hold cells stay.
 - Detailed routing still takes two rounds of antenna repair, on long Metal2 and Metal3 wires.

@@ -56,7 +56,7 @@ Closed for release 1.0: the spare share, sized for the routed area and at 2.11% 
 
 Closed for release 1.1: revision 3, signed off in the release run at every target, 24.44 mW included, with its own configuration (`signoff/coboconk_rrg_rev3.toml`), its views and the drop-in check of its LEF against revision 1's, which fails on a moved pin; the workload power breakdown by tree level and buffer size, clock gate, unit and SRAM port (runs/2026-12-27-power-breakdown.rst for revision 1, runs/2026-12-27-power-breakdown-rev3.rst for revision 3); the reasons for `ABC_AREA = 1` and `GPL_TIMING_DRIVEN = 0`, written beside them in flow/config_rev3.mk; the kit's maximal DRC deck in every configuration's sign-off, with no marker on any of the four GDS; and the release run itself (record release-1.1). signoff/pending was empty for that run, and is empty again now that revision 4 passes.
 
-Closed for revision 4 in the working build, not yet released (records revision-4, rev4-paths-rev3-at-8ns, rev4-paths-routed and rev4-grt-compare): the limits copied and checked by the lock; its functional SDC written from revision 1's by `scripts/speed_grade_sdc.py`, with a CI check that it is what the script writes, and that check's failure on a changed revision 1 SDC; a `design.json` copy with the 8.0 and 16.0 ns clocks, so that its bench, coverage and mutants run at 125 MHz (they pass: interval 8, object latency 19, marker 6, event 280 cycles against 312; 28 of 30 mutants); the path groups of revision 3's database at 8.0 ns with what limits each and its fix (plan, section Revision 4); `ABC_AREA = 0` and `GPL_TIMING_DRIVEN = 0` judged at 8.0 ns; wire estimates fitted to sign-off's extraction (`flow/rc_fitted.tcl` by `make rc-fit`), which brought the global route's estimate of run B's worst slack to +0.016 ns against -0.014 ns routed, where the platform's values read -0.817 ns; the SRAM clock pins one level up the tree (1,674 delay cells from the tree's hold repair against 1,828); tie cells beside their pins (the global route's antenna diodes from 439 to 213, detailed routing from four antenna rounds to two); the timing ECO for revision 4, with the antenna repair and fill in a session of their own, the route's diodes taken off the nets that it routes again (the cause of its earlier -0.386 ns), and a repair stage that also sizes cells where setup misses and buffers clock pins with a slow edge on its own extraction (each behind a setting of `make rev4-eco`, so that the released revisions' ECO is unchanged); its whole sign-off with `--record` (SIGNOFF PASS, run F), its row in runs/signoff.csv, every project check, its views and the LEF check; `make signoff` building it in a third branch. Open for revision 4: release 1.2, the clean-checkout `make signoff` that is to rebuild it from the sources with the other four and sign it off with `record` compared; the scan shift's hold cells (the chains are stitched before the tree); the two remaining antenna rounds on long Metal2 and Metal3 wires; the control clock 0.113 ns ahead of the core clock at slow, with 107 delay cells on core-to-control paths; `clk_core`'s skew at 0.552 ns against 0.6.
+Closed for revision 4 in the working build, not yet released (records revision-4, rev4-paths-rev3-at-8ns, rev4-paths-routed and rev4-grt-compare): the limits copied and checked by the lock; its functional SDC written from revision 1's by `scripts/speed_grade_sdc.py`, with a CI check that it is what the script writes, and that check's failure on a changed revision 1 SDC; a `design.json` copy with the 8.0 and 16.0 ns clocks, so that its bench, coverage and mutants run at 125 MHz (they pass: interval 8, object latency 19, marker 6, event 280 cycles against 312; 28 of 30 mutants); the path groups of revision 3's database at 8.0 ns with what limits each and its fix (plan, section Revision 4); `ABC_AREA = 0` and `GPL_TIMING_DRIVEN = 0` judged at 8.0 ns; wire estimates fitted to sign-off's extraction (`flow/rc_fitted.tcl` by `make rc-fit`), which brought the global route's estimate of run B's worst slack to +0.016 ns against -0.014 ns routed, where the platform's values read -0.817 ns; the SRAM clock pins one level up the tree (1,674 delay cells from the tree's hold repair against 1,828); tie cells beside their pins (the global route's antenna diodes from 439 to 213, detailed routing from four antenna rounds to two); the timing ECO for revision 4, with the antenna repair and fill in a session of their own, the route's diodes taken off the nets that it routes again (the cause of its earlier -0.386 ns), and a repair stage that also sizes cells where setup misses and buffers clock pins with a slow edge on its own extraction (each behind a setting of `make rev4-eco`, so that the released revisions' ECO is unchanged); its whole sign-off with `--record` (SIGNOFF PASS, run F), its row in runs/signoff.csv, every project check, its views and the LEF check; `make signoff` building it in a third branch. Open for revision 4: release 1.2, the clean-checkout `make signoff` that is to rebuild it from the sources with the other four and sign it off with `record` compared; the scan shift's hold cells (the chains are stitched before the tree); the two remaining antenna rounds on long Metal2 and Metal3 wires; 107 delay cells on the table readback from the core's table data into the control register's write data, which the flow's hold repair before routing put in at its 0.1 ns margin on estimates, and without which each path would keep about 0.11 ns of hold at fast once routed (record revision-4); `clk_core`'s skew at 0.552 ns against 0.6.
 
 Open: change B is ready and signed off, and waits only for the trigger group's approval. The views check allows the stand-alone SDC 0.1 ps against the project's constraints: in earlier runs the timer read the same scan-mode endpoint of the same database 1 fs apart in one run and 36 fs in another, and the cause was not traced; in the release 1.1 run the largest difference was 8 fs (record clean-signoff, record release-1.1). Revision 3's row in runs/signoff.csv was written by a partial sign-off of run 4 (`--record --only bench,size,placement,routing,power,slack,exceptions,constrained`, the checks that give the 19 recorded figures); the release run's whole sign-off of the same database then matched all 21 items of `record`. The exit status of the release run's `make signoff` was not captured, since it ran detached; its log has no make error line (record release-1.1).
 
