@@ -59,25 +59,56 @@ power-sources: floorplan
 	ODB=$(RESULTS)/2_floorplan.odb OUT=build/power/coboconk_rrg.power.toml \
 	  openroad -exit -no_init scripts/power_sources.tcl
 
-# Every revision from the sources, in three branches side by side. One builds revision 1 to GDS with its
-# timing ECO, then runs the whole sign-off of revision 1 in both modes with the project's checks on the
-# ECO's database (with sign-off's extracted parasitics; the floorplan check reads the placed database, whose
-# utilization it judges) beside the respins of revision 2 and of revision 2 with change B with their checks
-# and sign-off. The second builds revision 3 with its own settings and signs it off with its checks, and
-# the third does the same for revision 4. The hand-off views of all five and the drop-in checks of revision
-# 3's and revision 4's LEF close the run. Every check runs, and any failure fails the target.
-# NUM_CORES is the first branch's flow, REV3_CORES the second's, REV4_CORES the third's and RESPIN_CORES
-# each respin's.
+# Every revision from the sources, in three phases of three branches side by side. First the flows to GDS
+# and the timing ECOs of revisions 1, 3 and 4, each with its own settings. Then the whole sign-off of
+# revision 1 in both modes with the project's checks on the ECO's database (with sign-off's extracted
+# parasitics; the floorplan check reads the placed database, whose utilization it judges); beside it the
+# respins of revision 2 and of revision 2 with change B on revision 1's database, with their checks and
+# sign-off; and beside those the sign-offs of revision 3 and then of revision 4, each with its checks. Last,
+# the hand-off views of all five and the drop-in checks of revision 3's and revision 4's LEF. Every check
+# runs, and any failure fails the target.
+# At most four sign-offs run at once, as in release 1.1: with five at once and one more beside them, the
+# machine's 47 GB ran out and the kernel ended revision 2's sign-off (record release-1.2).
+# NUM_CORES is revision 1's flow and sign-off, REV3_CORES revision 3's, REV4_CORES revision 4's and
+# RESPIN_CORES each respin's.
 SIGNOFF_RESULTS = build/flow/results/ihp-sg13g2/coboconk_rrg/$(ECO_VARIANT)
 SIGNOFF_ODB = $(ECO_RESULTS)/6_final.odb
 RESPIN_CORES ?= 4
 signoff: power-sources
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-released signoff-revision-3 signoff-revision-4 || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 eco rev3-eco rev4-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-revision-1 signoff-revision-2 signoff-revisions-3-4 || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-views-released rev3-views-only rev4-views-only || status=1; \
 	$(MAKE) --no-print-directory -k check-lef check-lef-fails rev4-check-lef || status=1; \
 	exit $$status
 
+# The release bars on each configuration after make signoff, on its databases, three at a time with 3
+# threads each, so that no more than three sign-offs share the memory; each run has its own output folder
+RELEASE_RUNS = release-run-1 release-run-2 release-run-2b release-run-3 release-run-4
+release-runs:
+	$(MAKE) --no-print-directory -k -j 3 $(RELEASE_RUNS)
+
+release-run-1:
+	$(SIGNOFF) -D results=$(SIGNOFF_RESULTS) --release -j 3 --out build/signoff/release_rev1
+release-run-2: respin-rtl
+	$(RESPIN_SIGNOFF) --release -j 3 --out build/signoff/release_rev2
+release-run-2b: respin-b-rtl
+	$(RESPIN_B_SIGNOFF) --release -j 3 --out build/signoff/release_rev2b
+release-run-3: rev3-rtl
+	$(REV3_SIGNOFF) --release -j 3 --out build/signoff/release_rev3
+release-run-4: rev4-rtl
+	$(REV4_SIGNOFF) --release -j 3 --out build/signoff/release_rev4
+
+.PHONY: release-runs $(RELEASE_RUNS)
+
+# Revision 3's sign-off and then revision 4's, each with its checks, on their ECOs' databases
+signoff-revisions-3-4:
+	@status=0; \
+	$(MAKE) --no-print-directory rev3-signoff || status=1; \
+	$(MAKE) --no-print-directory rev4-signoff || status=1; \
+	exit $$status
+
+# One revision alone from the sources: revision 1 with its respins, revision 3 or revision 4
 signoff-released: eco
 	$(MAKE) --no-print-directory -k -j 2 signoff-revision-1 signoff-revision-2
 
@@ -123,7 +154,7 @@ signoff-change-b:
 signoff-views-released:
 	$(MAKE) --no-print-directory -k views respin-views respin-b-views
 
-.PHONY: signoff-released signoff-revision-1 signoff-revision-2 signoff-revision-3 signoff-revision-2-own
+.PHONY: signoff-released signoff-revision-1 signoff-revision-2 signoff-revision-3 signoff-revision-2-own signoff-revisions-3-4
 .PHONY: signoff-change-b signoff-views-released
 
 # The figures of a whole sign-off of the ECO's database written to runs/signoff.csv, which make signoff

@@ -71,7 +71,8 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make ci` | the test command: bench, coverage and mutants of revisions 1, 3 and 4 (revision 4 at 8.0 ns), the check of revision 4's generated SDC, the flow through global placement with its checks, the early sign-off of the placed database, the floorplan, scan, four-state and test-mode checks of both, and their failures on bad inputs |
 | `make place`, `make cts`, `make route`, `make final` | the flow stage by stage (results in build/flow) |
 | `make eco` | the timing ECO on the routed database, the open-net stage, and the repairs after the last route (`make eco-repair`), written as the variant `eco` |
-| `make signoff` | every revision from the sources, in three branches: the flow to GDS and the timing ECO of revision 1, then `signoff run signoff/coboconk_rrg.toml` in both modes on the ECO's database with the project's checks and their failing cases beside the respins of revision 2 and of revision 2 with change B, each with its XOR, gate count and sign-off under its own configuration; beside that branch, revision 3's flow, ECO and sign-off with its checks, and revision 4's; then the views of all five and the drop-in checks of revision 3's and revision 4's LEF; record compares with runs/signoff.csv. Thread counts: NUM_CORES (revision 1), REV3_CORES, REV4_CORES (6 unless set), RESPIN_CORES. For a release: `make signoff NUM_CORES=8 REV3_CORES=7 REV4_CORES=6 RESPIN_CORES=4 > LOG 2>&1; echo $? > LOG.status`, so that the exit status stands in a file beside the log |
+| `make signoff` | every revision from the sources, in three phases of three branches: the flows to GDS and the timing ECOs of revisions 1, 3 and 4; then `signoff run signoff/coboconk_rrg.toml` in both modes on revision 1's ECO database with the project's checks and their failing cases, beside the respins of revision 2 and of revision 2 with change B, each with its XOR, gate count and sign-off under its own configuration, and beside revision 3's and then revision 4's sign-off with their checks (at most four sign-offs at once); then the views of all five and the drop-in checks of revision 3's and revision 4's LEF; record compares with runs/signoff.csv. Thread counts: NUM_CORES (revision 1), REV3_CORES, REV4_CORES (6 unless set), RESPIN_CORES |
+| `make release-runs` | after `make signoff`, `signoff run --release` on each of the five configurations with its databases, three at a time. A release runs `make signoff NUM_CORES=8 REV3_CORES=7 REV4_CORES=6 RESPIN_CORES=4 > LOG 2>&1; echo $? > LOG.status` from a clean checkout with an empty build folder, then the same for `make release-runs`, so that each exit status stands in a file beside its log |
 | `make signoff-record`, `make respin-signoff-record` | a whole sign-off that writes its figures to runs/signoff.csv, after a change that moves them |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
 | `make respin`, `make respin-synth`, `make respin-xor`, `make respin-gates`, `make respin-equiv`, `make respin-signoff` | revision 2 on revision 1's database, the netlist of the patched RTL, the layer XOR through Cont, the count of spare gates used, sign-off's equivalence, and the whole sign-off |
