@@ -67,8 +67,9 @@ power-sources: floorplan
 # sign-off; and beside those the sign-offs of revision 3 and then of revision 4, each with its checks. Last,
 # the hand-off views of all five and the drop-in checks of revision 3's and revision 4's LEF. Every check
 # runs, and any failure fails the target.
-# At most four sign-offs run at once, as in release 1.1: with five at once and one more beside them, the
-# machine's 47 GB ran out and the kernel ended revision 2's sign-off (record release-1.2).
+# At most four sign-offs run at once, as in release 1.1. The earlier arrangement ran revision 4's sign-off
+# beside the other four, and with five sign-offs running (four of the target's and one started beside it)
+# the machine's 47 GB ran out and the kernel ended revision 2's sign-off (record release-1.2-first-start).
 # NUM_CORES is revision 1's flow and sign-off, REV3_CORES revision 3's, REV4_CORES revision 4's and
 # RESPIN_CORES each respin's.
 SIGNOFF_RESULTS = build/flow/results/ihp-sg13g2/coboconk_rrg/$(ECO_VARIANT)
