@@ -376,3 +376,13 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations, DRC passed (maximal deck), LVS passed
      - 711,593 (sign-off)
      - 2026-12-27-revision-4
+   * - release 1.2, first start: clean-checkout make signoff of a96bd58
+     - a96bd58, fresh clone, 8, 7, 6 and 4 threads
+     - every database rebuilt as recorded; SIGNOFF PASS with record compared for revisions 1, 3, 4 and 2 with change B, views and checks passed; revision 2's sign-off ended by the out-of-memory killer, target exit status 2
+     - +0.083, +0.109, +0.056 (revisions 1, 3, 4)
+     - 0.000
+     - +0.097, +0.048, +0.033
+     - none
+     - 0 router violations, maximal deck clean on four GDS
+     - as recorded
+     - 2026-12-27-release-1.2-first-start

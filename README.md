@@ -8,7 +8,7 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 **Revision 3** takes revision 2's function (change A) with 38 clock gates added in the RTL (`eco/rev3_clock_gates.patch`) and a clock tree built for power, and drops into revision 1's place on the chip: the same die, pins and supply straps (its LEF is checked against revision 1's). Its workload power at typical is 24.44 mW against 34.41 mW for revision 1 (-29%; the target is at most 27.5 mW, `signoff/coboconk_rrg_rev3.limits.toml`). Change B is not in revision 3: it stays a metal-only option while it awaits the trigger group's approval, signed off and handed off as revision 2 with change B, and for revision 3 left to its spares (its spare map lists them; change B has not been built on them).
 
-**Revision 4** is the 125 MHz speed grade: revision 3's function at an 8.0 ns core clock and a 16.0 ns control clock, as a new mask set in revision 1's place on the chip, with its own configuration (`signoff/coboconk_rrg_rev4.toml` with the locked limits `signoff/coboconk_rrg_rev4.limits.toml`, `flow/config_rev4.mk`, `constraints/coboconk_rrg_rev4_func.sdc`) and one RTL change on a patched copy, the compactor's head and next copies (`eco/rev4_compactor.patch`, review R27 to R32). Its whole sign-off with `--record` (run F of record revision-4, in the working build from the settings of this README's commit) gave SIGNOFF PASS: 30 checks passed, the maximal DRC deck and LVS among them, setup +0.056 ns at slow and hold +0.033 ns, and 26.15 mW of workload power at 125 MHz against the limit of 27.5 mW; every project check passed on its database, and its views were built and checked, with its LEF equal to revision 1's in outline, every pin and every supply strap. Its routed database read -0.014 ns before the timing ECO, and the ECO now leaves it at +0.056 ns: the ECO takes the route's antenna diodes off the nets that it routes again, where before its buffers left the drivers wired to far diodes (-0.386 ns), and its repair stage after the last route sizes cells where setup misses and buffers clock pins with a slow edge, on its own extraction. Release 1.2, the one clean `make signoff` of all five revisions, which now builds revision 4 in a third branch, has not been run yet, so revision 4 is not yet released.
+**Revision 4** is the 125 MHz speed grade: revision 3's function at an 8.0 ns core clock and a 16.0 ns control clock, as a new mask set in revision 1's place on the chip, with its own configuration (`signoff/coboconk_rrg_rev4.toml` with the locked limits `signoff/coboconk_rrg_rev4.limits.toml`, `flow/config_rev4.mk`, `constraints/coboconk_rrg_rev4_func.sdc`) and one RTL change on a patched copy, the compactor's head and next copies (`eco/rev4_compactor.patch`, review R27 to R32). Its whole sign-off with `--record` (run F of record revision-4, in the working build from the settings of this README's commit) gave SIGNOFF PASS: 30 checks passed, the maximal DRC deck and LVS among them, setup +0.056 ns at slow and hold +0.033 ns, and 26.15 mW of workload power at 125 MHz against the limit of 27.5 mW; every project check passed on its database, and its views were built and checked, with its LEF equal to revision 1's in outline, every pin and every supply strap. Its routed database read -0.014 ns before the timing ECO, and the ECO now leaves it at +0.056 ns: the ECO takes the route's antenna diodes off the nets that it routes again, where before its buffers left the drivers wired to far diodes (-0.386 ns), and its repair stage after the last route sizes cells where setup misses and buffers clock pins with a slow edge, on its own extraction. Release 1.2, the one clean `make signoff` of all five revisions, has not been made, so revision 4 is not yet released. A first clean-checkout start of a96bd58 (record release-1.2-first-start) rebuilt every database as recorded, revision 4's included, and gave SIGNOFF PASS with `record` compared for revisions 1, 3 and 4 and for revision 2 with change B, with all views and checks passing; but the kernel's out-of-memory killer ended revision 2's sign-off while five sign-offs ran at once, so the target failed (exit status 2). `make signoff` now runs at most four sign-offs at once (commit 61217df), and the release is to be started again from a clean checkout.
 
 **Release 1.0** was the clean-checkout `make signoff` of commit 3249a77 (record release-1.0), which signed off revisions 1, 2 and 2 with change B with the kit's smaller deck. Release 1.1 rebuilt those three with the same settings; their databases and figures are unchanged.
 
@@ -54,7 +54,7 @@ Closed: the interface specification, the plan and its review table (R1 to R32, R
 
 Closed for release 1.0: the spare share, sized for the routed area and at 2.11% of it, with spare flops on the control and link clocks near their logic, each in its own domain's chain; the `clk_core` skew, 0.459 ns at slow against the 0.595 ns of an earlier base; the control tree, whose root is delayed to the core tree's mean arrival so that the two related clocks arrive within 0.26 ns, which cut the hold cells on control-to-core paths from 648 to 381 and raised the worst core-to-control setup slack from +0.130 to +0.848 ns; a repair stage after the last route, inside `make eco`, which extracts the finished database at both corners, mends slew, capacitance and hold, routes what it changed and fails when misses remain after three rounds; the double-width rule on the clock trunk nets, held through the timing ECO, its repairs and both respins (record eco-open-trunks); `make signoff` comparing the committed runs/signoff.csv, with recording in targets of its own; one sign-off configuration part shared by every revision; the respin's goals of no cell added, removed, resized or moved and a check of the spare gates a change uses; the test-mode clocking check; hand-off views whose SDC stands alone, with the port budgets resolved from the final database for each mode and corner; change B's specification, review (R20 to R24), patches and script; and the release run itself: one clean-checkout `make signoff` of 3249a77 that signed off all three revisions with every project check passing and built and checked their views, and `signoff run --release` with SIGNOFF PASS on each configuration (record release-1.0).
 
-Closed for release 1.1: revision 3, signed off in the release run at every target, 24.44 mW included, with its own configuration (`signoff/coboconk_rrg_rev3.toml`), its views and the drop-in check of its LEF against revision 1's, which fails on a moved pin; the workload power breakdown by tree level and buffer size, clock gate, unit and SRAM port (runs/2026-12-27-power-breakdown.rst for revision 1, runs/2026-12-27-power-breakdown-rev3.rst for revision 3); the reasons for `ABC_AREA = 1` and `GPL_TIMING_DRIVEN = 0`, written beside them in flow/config_rev3.mk; the kit's maximal DRC deck in every configuration's sign-off, with no marker on any of the four GDS; and the release run itself (record release-1.1). signoff/pending was empty for that run, and is empty again now that revision 4 passes.
+Closed for release 1.1: revision 3, signed off in the release run at every target, 24.44 mW included, with its own configuration (`signoff/coboconk_rrg_rev3.toml`), its views and the drop-in check of its LEF against revision 1's, which fails on a moved pin; the workload power breakdown by tree level and buffer size, clock gate, unit and SRAM port (runs/2026-12-27-power-breakdown.rst for revision 1, runs/2026-12-27-power-breakdown-rev3.rst for revision 3); the reasons for `ABC_AREA = 1` and `GPL_TIMING_DRIVEN = 0`, written beside them in flow/config_rev3.mk; the kit's maximal DRC deck in every configuration's sign-off, with no marker on any of the four GDS; and the release run itself (record release-1.1). signoff/pending was empty for that run, and is empty again now that revision 4 passes; release 1.2 is open in this README, not in that list, since it is not a sign-off check.
 
 Closed for revision 4 in the working build, not yet released (records revision-4, rev4-paths-rev3-at-8ns, rev4-paths-routed and rev4-grt-compare): the limits copied and checked by the lock; its functional SDC written from revision 1's by `scripts/speed_grade_sdc.py`, with a CI check that it is what the script writes, and that check's failure on a changed revision 1 SDC; a `design.json` copy with the 8.0 and 16.0 ns clocks, so that its bench, coverage and mutants run at 125 MHz (they pass: interval 8, object latency 19, marker 6, event 280 cycles against 312; 28 of 30 mutants); the path groups of revision 3's database at 8.0 ns with what limits each and its fix (plan, section Revision 4); `ABC_AREA = 0` and `GPL_TIMING_DRIVEN = 0` judged at 8.0 ns; wire estimates fitted to sign-off's extraction (`flow/rc_fitted.tcl` by `make rc-fit`), which brought the global route's estimate of run B's worst slack to +0.016 ns against -0.014 ns routed, where the platform's values read -0.817 ns; the SRAM clock pins one level up the tree (1,674 delay cells from the tree's hold repair against 1,828); tie cells beside their pins (the global route's antenna diodes from 439 to 213, detailed routing from four antenna rounds to two); the timing ECO for revision 4, with the antenna repair and fill in a session of their own, the route's diodes taken off the nets that it routes again (the cause of its earlier -0.386 ns), and a repair stage that also sizes cells where setup misses and buffers clock pins with a slow edge on its own extraction (each behind a setting of `make rev4-eco`, so that the released revisions' ECO is unchanged); its whole sign-off with `--record` (SIGNOFF PASS, run F), its row in runs/signoff.csv, every project check, its views and the LEF check; `make signoff` building it in a third branch. Open for revision 4: release 1.2, the clean-checkout `make signoff` that is to rebuild it from the sources with the other four and sign it off with `record` compared; the scan shift's hold cells (the chains are stitched before the tree); the two remaining antenna rounds on long Metal2 and Metal3 wires; 107 delay cells on the table readback from the core's table data into the control register's write data, which the flow's hold repair before routing put in at its 0.1 ns margin on estimates, and without which each path would keep about 0.11 ns of hold at fast once routed (record revision-4); `clk_core`'s skew at 0.552 ns against 0.6.
 
