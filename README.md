@@ -86,7 +86,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make speed-paths`, `make grt-compare`, `make rc-fit`, `make hold-kinds`, `make rev4-antenna-nets` | setup endpoints of a routed database at another SDC grouped by logic; the global-route estimate against extraction, endpoint by endpoint; the wire values fitted to an extraction; delay cells by the kind of their hold path; the nets that took diodes in detailed routing |
 | `make power-breakdown`, `make power-estimate` | the workload power by clock-tree level and size, clock gate, unit and SRAM port from a sign-off run's power check, and the same breakdown by estimate for an unrouted database (POWER_ODB) |
 
-CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit 70afc2a it passed its five steps, revision 3's and revision 4's function and RTL checks and revision 4's SDC check among them, in about 8 minutes with an empty HOME in a fresh clone (at 5d13759, the commit of release 1.1's record, in about 10 minutes). `make signoff` runs outside CI. The release 1.1 run (the clean-checkout `make signoff NUM_CORES=8 REV3_CORES=7 RESPIN_CORES=4` of 5b68039) took 3 hours 6 minutes on 15 cores: the flows of revisions 1 and 3 side by side in 55 minutes, their timing ECOs in 24 and 28 minutes, their sign-offs in 49 minutes each (the maximal deck about 2,900 s of it) beside the respins of revision 2 and of revision 2 with change B and their sign-offs (71 minutes each, two at a time), then the views of all four and the LEF check (20 minutes). Beside it, `signoff run --release -j 3` on each configuration took 25 to 28 minutes.
+CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit 3cdaac1 it passed its five steps, revision 3's and revision 4's function and RTL checks and revision 4's SDC check among them, in about 8 minutes with an empty HOME in a fresh clone (at a96bd58, beside a release run, in about 12 minutes) (at 5d13759, the commit of release 1.1's record, in about 10 minutes). `make signoff` runs outside CI. The release 1.1 run (the clean-checkout `make signoff NUM_CORES=8 REV3_CORES=7 RESPIN_CORES=4` of 5b68039) took 3 hours 6 minutes on 15 cores: the flows of revisions 1 and 3 side by side in 55 minutes, their timing ECOs in 24 and 28 minutes, their sign-offs in 49 minutes each (the maximal deck about 2,900 s of it) beside the respins of revision 2 and of revision 2 with change B and their sign-offs (71 minutes each, two at a time), then the views of all four and the LEF check (20 minutes). Beside it, `signoff run --release -j 3` on each configuration took 25 to 28 minutes.
 
 ## Layout of the repository
 
