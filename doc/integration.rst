@@ -206,7 +206,7 @@ Revision 3 is a full-mask revision with revision 2's function, built for lower p
 Revision 4
 ----------
 
-Revision 4 is the 125 MHz speed grade of revision 3: the same function, die, pin names, sides, layers and positions and TopMetal1 straps as revision 1, so that the chip can take either grade in the same place. ``make rev4-views`` ends with the check that its abstract has revision 1's outline, all 268 signal pin shapes and all 222 supply strap shapes. What follows is what changes for the chip, from its sign-off with ``--record`` in the working build (run F of record revision-4); the release run is to repeat those figures.
+Revision 4 is the 125 MHz speed grade of revision 3: the same function, die, pin names, sides, layers and positions and TopMetal1 straps as revision 1, so that the chip can take either grade in the same place. ``make rev4-views`` ends with the check that its abstract has revision 1's outline, all 268 signal pin shapes and all 222 supply strap shapes. What follows is what changes for the chip, from its sign-off in the release 1.2 run (record release-1.2), whose database is the same file as that of run F of record revision-4.
 
 - Clock periods. ``clk_core`` at 8.0 ns (125 MHz) with 0.24 ns of setup uncertainty, and ``clk_ctrl`` at 16.0 ns, still the core clock divided by two with its rising edge on every second core edge. ``clk_link``, scan shift at 25 MHz and the 0.10 ns allowance between the ``clk_core`` and ``clk_ctrl`` ports do not change. The port budgets are the same in nanoseconds as revision 1's (``obj_*`` 3.8 ns, ``s_axi_*`` 8.5 ns, ``req_*`` 5.0 ns), so each neighbour keeps its own timing; inside the block the trigger port then leaves 8.0 - 3.8 - 0.24 = 3.96 ns on each side. The chip takes the port timing from revision 4's own views, whose SDC and Liberty models hold its clocks and latencies.
 - Cycle figures. The same as every revision at 125 MHz: an object every 8 cycles (64 ns), 19 cycles to the last window write (152 ns), 6 from marker to first request, and at most 280 cycles (2.24 us) for the worst event, within 400 kHz.

@@ -386,3 +386,13 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations, maximal deck clean on four GDS
      - as recorded
      - 2026-12-27-release-1.2-first-start
+   * - make signoff, clean checkout, release 1.2
+     - 0c09a78, fresh clone beside the locked files, 8, 7, 6 and 4 threads
+     - every revision from the RTL: revisions 1, 3 and 4 each through its flow, timing ECO and repairs; SIGNOFF PASS for revisions 1, 2, 2 with change B, 3 and 4 with record compared, the lock check and the maximal DRC deck; every project check passed; views of all five built and checked, revision 3's and revision 4's LEF equal to revision 1's; exit status 0 in 3 hours 12 minutes; make release-runs: signoff run --release SIGNOFF PASS on each configuration, exit status 0; revision 4 at 125 MHz and 26.15 mW
+     - +0.083, +0.109, +0.056 (revisions 1, 3, 4)
+     - 0.000
+     - +0.097, +0.048, +0.033
+     - none
+     - 0 router violations, maximal deck clean on five GDS
+     - as recorded
+     - 2026-12-28-release-1.2
