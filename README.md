@@ -88,7 +88,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 | `make speed-paths`, `make grt-compare`, `make rc-fit`, `make hold-kinds`, `make rev4-antenna-nets` | setup endpoints of a routed database at another SDC grouped by logic; the global-route estimate against extraction, endpoint by endpoint; the wire values fitted to an extraction; delay cells by the kind of their hold path; the nets that took diodes in detailed routing |
 | `make power-breakdown`, `make power-estimate` | the workload power by clock-tree level and size, clock gate, unit and SRAM port from a sign-off run's power check, and the same breakdown by estimate for an unrouted database (POWER_ODB) |
 
-CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit 3cdaac1 it passed its five steps, revision 3's and revision 4's function and RTL checks and revision 4's SDC check among them, in about 8 minutes with an empty HOME in a fresh clone (at a96bd58, beside a release run, in about 12 minutes) (at 5d13759, the commit of release 1.1's record, in about 10 minutes). `make signoff` runs outside CI. The release 1.1 run (the clean-checkout `make signoff NUM_CORES=8 REV3_CORES=7 RESPIN_CORES=4` of 5b68039) took 3 hours 6 minutes on 15 cores: the flows of revisions 1 and 3 side by side in 55 minutes, their timing ECOs in 24 and 28 minutes, their sign-offs in 49 minutes each (the maximal deck about 2,900 s of it) beside the respins of revision 2 and of revision 2 with change B and their sign-offs (71 minutes each, two at a time), then the views of all four and the LEF check (20 minutes). Beside it, `signoff run --release -j 3` on each configuration took 25 to 28 minutes. The release 1.2 run (the clean-checkout `make signoff NUM_CORES=8 REV3_CORES=7 REV4_CORES=6 RESPIN_CORES=4` of 0c09a78) took 3 hours 12 minutes: the flows and timing ECOs of revisions 1, 3 and 4 side by side in 78 minutes, then the five sign-offs with their checks, at most four at once, in 97 minutes (each sign-off 39 to 50 minutes, the maximal deck 2,333 to 2,986 s of it; memory in use peaked at 39.4 GB of 47), then the views of all five and the LEF checks in 17 minutes; `make release-runs` after it took 48 minutes, 22 to 24 minutes a configuration.
+CI runs `.ci/run`, which installs the Debian packages it uses and runs the steps of `make ci` one by one, closing with a count of passed and failed steps; at commit ca7beaa, the record of release 1.2, it passed its five steps, revision 3's and revision 4's function and RTL checks and revision 4's SDC check among them, in about 9 minutes with an empty HOME in a fresh clone (at 3cdaac1 in about 8 minutes) (at a96bd58, beside a release run, in about 12 minutes) (at 5d13759, the commit of release 1.1's record, in about 10 minutes). `make signoff` runs outside CI. The release 1.1 run (the clean-checkout `make signoff NUM_CORES=8 REV3_CORES=7 RESPIN_CORES=4` of 5b68039) took 3 hours 6 minutes on 15 cores: the flows of revisions 1 and 3 side by side in 55 minutes, their timing ECOs in 24 and 28 minutes, their sign-offs in 49 minutes each (the maximal deck about 2,900 s of it) beside the respins of revision 2 and of revision 2 with change B and their sign-offs (71 minutes each, two at a time), then the views of all four and the LEF check (20 minutes). Beside it, `signoff run --release -j 3` on each configuration took 25 to 28 minutes. The release 1.2 run (the clean-checkout `make signoff NUM_CORES=8 REV3_CORES=7 REV4_CORES=6 RESPIN_CORES=4` of 0c09a78) took 3 hours 12 minutes: the flows and timing ECOs of revisions 1, 3 and 4 side by side in 78 minutes, then the five sign-offs with their checks, at most four at once, in 97 minutes (each sign-off 39 to 50 minutes, the maximal deck 2,333 to 2,986 s of it; memory in use peaked at 39.4 GB of 47), then the views of all five and the LEF checks in 17 minutes; `make release-runs` after it took 48 minutes, 22 to 24 minutes a configuration.
 
 ## Layout of the repository
 
