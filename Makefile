@@ -183,11 +183,13 @@ signoff-early:
 
 # The test command of CI: bench, coverage and mutants of revisions 1, 3 and 4 (at 8.0 ns), the flow through
 # global placement with its checks, the early sign-off of the placed database, and the floorplan and scan
-# targets, for revision 1 and for revision 5's own outline. The spares are
+# targets, for revision 1 and for revision 5's own outline, and the bench at LANES = 4 on revision 5's RTL
+# with its failure on revision 4's (make lanes4-bench, lanes4-bench-fails). The spares are
 # sized for the routed area, so on the placed database their share is judged against the placed area
 # grown by the flow's figure of 1.286 (flow/spares.tcl). .ci/run takes its steps from make ci-steps and runs
 # them one by one, so that it can count them.
-CI_STEPS = signoff-function rev3-function rev4-function flow-ci signoff-early ci-checks rev5-ci
+CI_STEPS = signoff-function rev3-function rev4-function lanes4-bench lanes4-bench-fails flow-ci signoff-early ci-checks \
+  rev5-ci
 
 ci: $(CI_STEPS)
 

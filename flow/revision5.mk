@@ -1,6 +1,6 @@
-# Revision 5: the compact derivative of the 125 MHz grade, revision 4's RTL and constraints in a smaller
-# outline, built with its own flow settings (flow/config_rev5.mk) as the variants REV5_VARIANT and, after
-# the timing ECO, REV5_ECO_VARIANT
+# Revision 5: the compact derivative of the 125 MHz grade, revision 4's RTL with one patch of its own and
+# revision 4's constraints in a smaller outline, built with its own flow settings (flow/config_rev5.mk) as the
+# variants REV5_VARIANT and, after the timing ECO, REV5_ECO_VARIANT
 
 REV5_BUILD ?= build/rev5
 REV5_VARIANT ?= rev5
@@ -11,9 +11,12 @@ REV5_ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/coboconk_rrg/$(REV5_ECO_VARIA
 REV5_MAKE = $(MAKE) --no-print-directory ORFS_CONFIG=flow/config_rev5.mk FLOW_VARIANT=$(REV5_VARIANT) \
   ECO_VARIANT=$(REV5_ECO_VARIANT) NUM_CORES=$(REV5_CORES) REV5_DESIGN=$(abspath $(REV5_BUILD))/design.json
 
-# Revision 4's RTL and SDC, unchanged
-REV5_FILES ?= $(REV4_FILES)
-REV5_PATCHES ?= $(REV4_PATCHES)
+# Revision 4's RTL and SDC, with revision 5's own patch in eco/, a change with its reason:
+# eco/rev5_event_close.patch: the latency monitor ends an event in the first cycle in which obj_ready could
+# rise again, for an object or for a marker that waits, so that EVENT_CYCLES_MAX loses no event whose next
+# marker is taken before an object could be (at LANES = 4, make lanes4-bench and lanes4-bench-fails)
+REV5_FILES ?= $(REV4_FILES) rtl/obj_in.sv rtl/latency_monitor.sv
+REV5_PATCHES ?= $(REV4_PATCHES) eco/rev5_event_close.patch
 REV5_SDC = constraints/coboconk_rrg_rev4_func.sdc
 
 .PHONY: rev5-rtl rev5-synth rev5-floorplan rev5-place rev5-cts rev5-route rev5-final rev5-eco
@@ -164,3 +167,35 @@ rev5-ci: rev5-place-gp rev5-power-sources
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(REV5_RESULTS)/3_3_place_gp.odb \
 	  CHECK_RESULTS=$(REV5_RESULTS) UTILIZATION_TARGET=60 FLOW_CONFIG=flow/config_rev5.mk
 	$(REV5_SIGNOFF) --early $(REV5_RESULTS)/3_3_place_gp.odb --out build/signoff/rev5_early
+
+# The bench at LANES = 4, the smallest accepted configuration, on revision 5's RTL: all of its runs, on a copy
+# of the top with LANES = 4 (scripts/bench_variant.py), through sign-off's design and bench checks
+LANES4_BUILD = build/lanes4
+.PHONY: lanes4-bench lanes4-bench-fails lanes4-bench-fails-one
+lanes4-bench: rev5-rtl
+	python3 scripts/bench_variant.py $(REV5_BUILD)/design.json $(LANES4_BUILD)/revision_5 4
+	signoff run signoff/coboconk_rrg_rev5.toml -D build=$(LANES4_BUILD)/revision_5 --only design,bench \
+	  --out $(LANES4_BUILD)/revision_5/signoff
+
+# The marker hold-off run at LANES = 4 must fail on revision 4's RTL, which does not have
+# eco/rev5_event_close.patch, on the event that an empty event's marker follows; and on revision 5's RTL with
+# obj_in.sv as before the patch, on the latency monitor's assertion that no beat is taken while an event closes
+lanes4-bench-fails: rev4-rtl rev5-rtl
+	python3 scripts/bench_variant.py $(REV4_BUILD)/design.json $(LANES4_BUILD)/revision_4 4 --tests holdoff
+	$(MAKE) --no-print-directory lanes4-bench-fails-one LANES4_FAULT=$(LANES4_BUILD)/revision_4 \
+	  LANES4_CONFIG=signoff/coboconk_rrg_rev4.toml \
+	  LANES4_MESSAGE='and an empty event: EVENT_CYCLES_MAX [0-9]*, expected'
+	python3 scripts/bench_variant.py $(REV5_BUILD)/design.json $(LANES4_BUILD)/revision_5_before 4 --tests holdoff \
+	  --file $(REV5_BUILD)/rtl/obj_in.sv=rtl/obj_in.sv
+	$(MAKE) --no-print-directory lanes4-bench-fails-one LANES4_FAULT=$(LANES4_BUILD)/revision_5_before \
+	  LANES4_CONFIG=signoff/coboconk_rrg_rev5.toml LANES4_MESSAGE='no_beat_while_closing'
+
+lanes4-bench-fails-one:
+	@if signoff run $(LANES4_CONFIG) -D build=$(LANES4_FAULT) --only design,bench --out $(LANES4_FAULT)/signoff \
+	  > $(LANES4_FAULT)/signoff.log 2>&1; then \
+	  cat $(LANES4_FAULT)/signoff.log; echo "CHECK lanes4-bench-fails FAIL the bench passed on $(LANES4_FAULT)"; exit 1; \
+	fi; \
+	grep '^PASS  design' $(LANES4_FAULT)/signoff.log || { echo "CHECK lanes4-bench-fails FAIL the design check did not pass"; exit 1; }; \
+	grep -h '$(LANES4_MESSAGE)' $(LANES4_FAULT)/signoff/bench/run.*.log \
+	  || { echo "CHECK lanes4-bench-fails FAIL no '$(LANES4_MESSAGE)' on $(LANES4_FAULT)"; exit 1; }; \
+	echo "CHECK lanes4-bench-fails PASS the bench failed on $(LANES4_FAULT)"

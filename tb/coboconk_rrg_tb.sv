@@ -206,7 +206,13 @@ module coboconk_rrg_tb;
   import coboconk_rrg_model::*;
   import coboconk_rrg_tb_pkg::*;
 
+  // The bench runs the plan's LANES. A run of another accepted configuration defines BENCH_LANES, on a copy
+  // of the design whose LANES defaults to as many (scripts/bench_variant.py, make lanes4-bench).
+`ifdef BENCH_LANES
+  localparam int LANES = `BENCH_LANES;
+`else
   localparam int LANES = DEFAULT_LANES;
+`endif
   localparam int OBJECT_CYCLES = 64 / LANES;
   localparam int BANK_CLEAR_CYCLES = 512;
   localparam real LINK_PERIOD_NS = 12.475;
@@ -2801,6 +2807,55 @@ module coboconk_rrg_tb;
         fail($sformatf("OBJECT_LATENCY_MAX %0d exceeds the longest marker hold-off of %0d cycles", object_latency,
                        longest_immediate));
       check_counters(1'b1, "marker hold-off");
+      markers_behind_short_events();
+    endtask
+
+    // An event ends in the first cycle in which obj_ready can be high again after its sweep, whatever beat
+    // comes next. Behind an object with no modules, or with one, the event's marker and an empty event's
+    // marker are presented at once. At LANES = 4 an object holds the expander for 16 cycles, so the second
+    // marker may be taken before an object could be, and the first event must still be measured: at least
+    // from its first transfer to its marker's transfer, plus one, and at most to the cycle before the
+    // second marker's transfer, in which obj_ready was high.
+    task markers_behind_short_events();
+      int none[$];
+      int short_bins[2];
+      short_bins[0] = allocate_bin();
+      load_region(short_bins[0], entry_of(none, none));
+      short_bins[1] = allocate_bin();
+      load_region(short_bins[1], entry_of('{rng.range(0, MODULES - 1)}, '{1}));
+      link_ready_percent = 100;
+      for (int c = 0; c < 2; c++) begin
+        string what;
+        expected_event first;
+        expected_event second;
+        longint low;
+        longint high;
+        int object_latency;
+        int eoe_latency;
+        int event_cycles;
+        what = (c == 0) ? "event of an object with no modules" : "event of an object with one module";
+        clear_counters();
+        send_object(random_object(short_bins[c]));
+        send_marker();
+        send_marker();
+        wait_idle(3000, what);
+        if (board.finished.size() < 2) begin
+          fail($sformatf("%s: %0d events finished, expected 2", what, board.finished.size()));
+          continue;
+        end
+        first = board.finished[board.finished.size() - 2];
+        second = board.finished[board.finished.size() - 1];
+        low = first.marker_cycle - first.first_cycle + 1;
+        high = second.first_cycle - first.first_cycle - 1;
+        read_monitors(object_latency, eoe_latency, event_cycles);
+        note($sformatf("%s and an empty event: markers %0d and %0d cycles after the object, EVENT_CYCLES_MAX %0d",
+                       what, first.marker_cycle - first.first_cycle, second.first_cycle - first.first_cycle,
+                       event_cycles));
+        if (event_cycles < low || event_cycles > high)
+          fail($sformatf("%s and an empty event: EVENT_CYCLES_MAX %0d, expected %0d to %0d", what, event_cycles,
+                         low, high));
+        check_counters(1'b1, what);
+      end
     endtask
 
     // Random traffic with table writes, register reads and, in the reset variant, link and control resets
