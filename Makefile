@@ -85,6 +85,21 @@ signoff: power-sources
 	  || status=1; \
 	exit $$status
 
+# The released revisions alone (1, 2, 2 with change B, 3 and 4), arranged as in make signoff, without
+# revision 5. After a change that moves their figures, such as one of the sign-off constraints, run it with
+# SIGNOFF_RECORD=--record: each of their sign-offs then writes its figures to runs/signoff.csv in place of
+# comparing them (the file is locked while it is written), and the file is committed.
+SIGNOFF_RECORD ?=
+signoff-released-revisions: power-sources
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 3 eco rev3-eco rev4-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-revision-1 signoff-revision-2 signoff-revisions-3-4 || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-views-released rev3-views-only rev4-views-only || status=1; \
+	$(MAKE) --no-print-directory -k check-lef check-lef-fails rev4-check-lef || status=1; \
+	exit $$status
+
+.PHONY: signoff-released-revisions
+
 # The release bars on each configuration after make signoff, on its databases, three at a time with 3
 # threads each, so that no more than three sign-offs share the memory; each run has its own output folder
 RELEASE_RUNS = release-run-1 release-run-2 release-run-2b release-run-3 release-run-4 release-run-5
@@ -133,7 +148,7 @@ signoff-revision-3:
 
 signoff-revision-1:
 	@status=0; \
-	$(SIGNOFF) -j $(NUM_CORES) -D results=$(SIGNOFF_RESULTS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) -j $(NUM_CORES) -D results=$(SIGNOFF_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
 	SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  $(MAKE) -j 1 -k checks CHECK_RESULTS=$(RESULTS) CHECK_TREE_ODB=$(SIGNOFF_ODB) CHECK_FINAL_ODB=$(SIGNOFF_ODB) \

@@ -25,8 +25,9 @@ set_clock_uncertainty -from [get_clocks clk_ctrl] -to [get_clocks clk_core] -hol
 # Test mode high bypasses the reset synchronizers and opens every clock gate
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift only, so every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that it is timed as an input with the test ports' budget below, to the scan
+# enable of every scan flop at the shift rate. The flops' data inputs, which scan_en selects in its low
+# cycles, are timed at the same rate.
 
 # The reset pins are held inactive while the chains shift, so no flop is cleared in mid-shift
 set_case_analysis 1 [get_ports {rst_core_n rst_ctrl_n rst_link_n}]
@@ -51,18 +52,27 @@ if {[llength $core_side_syncs] == 0 || [llength $link_side_syncs] == 0} {
   error "request FIFO synchronizer cells not found"
 }
 
+# The bounds below apply to the synchronizers' data pins alone, so that scan_en, which is timed against the
+# core clock, and the chains into their scan inputs are timed at their enable and scan data pins like any
+# other flop's.
+set core_side_data [get_pins -of_objects $core_side_syncs -filter "name == D"]
+set link_side_data [get_pins -of_objects $link_side_syncs -filter "name == D"]
+if {[llength $core_side_data] != [llength $core_side_syncs] || [llength $link_side_data] != [llength $link_side_syncs]} {
+  error "request FIFO synchronizer data pins not found"
+}
+
 # The synchronizers' first stages take their scan input in shift, but the timer still checks their D pins,
 # against a core and a link tree of different insertion. We keep the bound of functional mode.
-set_max_delay -ignore_clock_latency 6.0 -from [get_clocks clk_link] -to $core_side_syncs
+set_max_delay -ignore_clock_latency 6.0 -from [get_clocks clk_link] -to $core_side_data
 
 # The hold check of an asynchronous crossing means nothing, in shift as in operation
-set_false_path -hold -from [get_clocks clk_link] -to $core_side_syncs
+set_false_path -hold -from [get_clocks clk_link] -to $core_side_data
 
 # Same bound for the write pointer into the link side
-set_max_delay -ignore_clock_latency 6.0 -from [get_clocks clk_core] -to $link_side_syncs
+set_max_delay -ignore_clock_latency 6.0 -from [get_clocks clk_core] -to $link_side_data
 
 # Same hold exception for the write pointer
-set_false_path -hold -from [get_clocks clk_core] -to $link_side_syncs
+set_false_path -hold -from [get_clocks clk_core] -to $link_side_data
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

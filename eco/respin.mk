@@ -77,7 +77,7 @@ respin-equiv: respin-rtl
 	$(RESPIN_SIGNOFF) --only lock,design,equiv,rtl,frozen --out $(RESPIN_BUILD)/signoff_equiv
 
 respin-signoff: respin-rtl
-	$(RESPIN_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin
+	$(RESPIN_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin $(SIGNOFF_RECORD)
 
 # The respin's figures written to runs/signoff.csv, after a change that moves them
 respin-signoff-record: respin-rtl
@@ -166,7 +166,7 @@ respin-b-equiv: respin-b-rtl
 	$(RESPIN_B_SIGNOFF) --only lock,design,equiv,rtl,frozen --out $(RESPIN_B_BUILD)/signoff_equiv
 
 respin-b-signoff: respin-b-rtl
-	$(RESPIN_B_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin_b
+	$(RESPIN_B_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin_b $(SIGNOFF_RECORD)
 
 respin-b-signoff-record: respin-b-rtl
 	$(RESPIN_B_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin_b_record --record

@@ -115,7 +115,7 @@ REV3_CLOCK_GATES = 83
 
 rev3-signoff: rev3-rtl
 	@status=0; \
-	$(REV3_SIGNOFF) -j $(REV3_CORES) --out $(REV3_SIGNOFF_OUT) || status=1; \
+	$(REV3_SIGNOFF) -j $(REV3_CORES) --out $(REV3_SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory rev3-checks || status=1; \
 	exit $$status
 

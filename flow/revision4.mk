@@ -123,7 +123,7 @@ signoff-revision-4:
 
 rev4-signoff: rev4-rtl
 	@status=0; \
-	$(REV4_SIGNOFF) -j $(REV4_CORES) --out $(REV4_SIGNOFF_OUT) || status=1; \
+	$(REV4_SIGNOFF) -j $(REV4_CORES) --out $(REV4_SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory rev4-checks || status=1; \
 	exit $$status
 
