@@ -282,3 +282,13 @@ The compactor change of revision 4 (plan, section Revision 4, the 125 MHz grade)
      - serious
      - The tree is built with ``-no_obstruction_aware``, so the branch buffers stay where the H-tree puts them and are legalized beside the macros (plan, section Clock tree and hold cells of revision 5).
      - ``make tree-census`` on both trees, and sign-off power and clocks (record revision-5-tree)
+   * - R46
+     - At LANES = 4, an object without modules, followed at once by its marker and an empty event's marker, with the link always ready: the second marker is taken at cycle 13, but the latency monitor ended an event only where an object could be accepted, at cycle 15, so the empty event opened first and EVENT_CYCLES_MAX read 2 where the first event took 6 to 12 cycles.
+     - serious
+     - The monitor's ``accept_idle`` is high as soon as an object or a marker that waits could be accepted, and it asserts that no beat is taken while an event is closing (``eco/rev5_event_close.patch``, revision 5 on). Revisions 1 to 4, at LANES = 8, keep their RTL; the same input reads 7 there.
+     - the marker hold-off run at every revision, ``make lanes4-bench`` and its failures without the patch (``make lanes4-bench-fails``)
+   * - R47
+     - The scan mode held ``scan_en`` at 1 and the functional mode at 0, so no path from the port to the 5,312 scan enables was timed in either, though the functional SDC's exceptions on ``scan_en`` name the scan mode as the one that times it. With the port left free, the request FIFO's synchronizer bounds, which named the synchronizer cells, took in ``scan_en`` at the link-side enables (-10.7 ns against 6 ns).
+     - serious
+     - The scan SDC leaves ``scan_en`` free, with the test ports' 0 to 8 ns budget against the core clock, and bounds only the synchronizers' data pins.
+     - sign-off slack in the scan mode of every revision (record scan-enable-and-event-end)

@@ -149,7 +149,7 @@ The request format is given in the interface specification, section Sweep and re
 Test
 ----
 
-``scan_en`` and ``test_mode`` are held low in operation. The block has eight scan chains (six on ``clk_core``, one on ``clk_ctrl`` and one on ``clk_link``), shifted at 25 MHz on all three clocks. ``test_mode`` opens every clock gate and lets each reset pin drive its domain directly. The link domain is captured in capture cycles of its own, apart from the core and control domains.
+``scan_en`` and ``test_mode`` are held low in operation. The block has eight scan chains (six on ``clk_core``, one on ``clk_ctrl`` and one on ``clk_link``), shifted at 25 MHz on all three clocks. In the scan mode every test port, ``scan_en`` among them, is timed with an input or output delay of 0 to 8 ns of the 40 ns period from the mean clock arrival, against ``clk_core`` or, for a chain of link registers, ``clk_link``; ``scan_en`` reaches the enable of every scan flop, in all three domains, within that budget. ``test_mode`` opens every clock gate and lets each reset pin drive its domain directly. The link domain is captured in capture cycles of its own, apart from the core and control domains.
 
 Revision 3
 ----------

@@ -13,7 +13,7 @@ Targets
    * - command
      - what it does
    * - ``make ci``
-     - the test command: bench, coverage and mutants of revisions 1, 3 and 4 (revision 4 at 8.0 ns), the check of revision 4's generated SDC, the flow through global placement with its checks, the early sign-off of the placed database, the floorplan, scan, four-state and test-mode checks of both, and their failures on bad inputs, revision 4's bench failing on a copy of its RTL whose chain-half flags are not reset (``make rev4-bench-reset-fails``), and revision 5's flow through global placement with its floorplan check at 60% and the early sign-off of its placed database (``make rev5-ci``)
+     - the test command: bench, coverage and mutants of revisions 1, 3 and 4 (revision 4 at 8.0 ns), the check of revision 4's generated SDC, the flow through global placement with its checks, the early sign-off of the placed database, the floorplan, scan, four-state and test-mode checks of both, and their failures on bad inputs, revision 4's bench failing on a copy of its RTL whose chain-half flags are not reset (``make rev4-bench-reset-fails``), the bench at LANES = 4 on revision 5's RTL with its failures without the event-end patch (``make lanes4-bench``, ``make lanes4-bench-fails``), and revision 5's flow through global placement with its floorplan check at 60% and the early sign-off of its placed database (``make rev5-ci``)
    * - ``make ci-steps``
      - prints the steps of ``make ci`` (CI_STEPS in the Makefile), which ``.ci/run`` runs
    * - ``make place``, ``make cts``, ``make route``, ``make final``
@@ -26,6 +26,8 @@ Targets
      - after ``make signoff``, ``signoff run --release`` on each of the six configurations with its databases, three at a time. A release runs ``make signoff NUM_CORES=8 REV3_CORES=7 REV4_CORES=6 REV5_CORES=6 RESPIN_CORES=4 > LOG 2>&1; echo $? > LOG.status`` from a clean checkout with an empty build folder, then the same for ``make release-runs``, so that each exit status stands in a file beside its log
    * - ``make signoff-record``, ``make respin-signoff-record``
      - a whole sign-off that writes its figures to runs/signoff.csv, after a change that moves them
+   * - ``make signoff-released-revisions``
+     - the released revisions alone (1, 2, 2 with change B, 3 and 4), arranged as in ``make signoff`` without revision 5, with their checks, views and LEF checks. With ``SIGNOFF_RECORD=--record`` each of their sign-offs writes its figures to runs/signoff.csv in place of comparing them, after a change that moves them all, such as one of the sign-off constraints
    * - ``make checks``
      - the project's own checks of the targets that sign-off does not measure
    * - ``make respin``, ``make respin-synth``, ``make respin-xor``, ``make respin-gates``, ``make respin-equiv``, ``make respin-signoff``
@@ -45,9 +47,11 @@ Targets
    * - ``make rev4-signoff``, ``make rev4-signoff-record``, ``make rev4-views``, ``make rev4-function``, ``make rev4-rtl-checks``, ``make rev4-sdc-check``, ``make rev4-bench-reset-fails``
      - sign-off of revision 4 with the project's checks, the recording of its figures, its views with the drop-in check, its bench at 8.0 ns, its four-state and test-mode checks, the check of its generated SDC, and its bench on a copy of its RTL whose chain-half flags are not reset (``tests/cases/sweeper_unreset_touched.sed``), which must fail on the marker bound after a core reset
    * - ``make rev5-rtl``, ``make rev5-place-gp``, ``make rev5-place``, ``make rev5-place-report``, ``make rev5-cts``, ``make rev5-globalroute``, ``make rev5-route``, ``make rev5-eco``
-     - revision 5: revision 4's RTL (a copy in build/rev5) in its own outline, and its flow stage by stage with its own settings (flow/config_rev5.mk, floorplan flow/floorplan_rev5.tcl), at REV5_CORES threads (6 for its runs)
+     - revision 5: revision 4's RTL with ``eco/rev5_event_close.patch`` (a copy in build/rev5) in its own outline, and its flow stage by stage with its own settings (flow/config_rev5.mk, floorplan flow/floorplan_rev5.tcl), at REV5_CORES threads (6 for its runs)
    * - ``make rev5-signoff``, ``make rev5-signoff-record``, ``make rev5-checks``, ``make rev5-views``, ``make rev5-check-lef``, ``make rev5-check-lef-fails``, ``make rev5-function``, ``make rev5-rtl-checks``, ``make rev5-power-sources``, ``make rev5-ci``
      - sign-off of revision 5 with the project's checks (floorplan at 60%), the recording of its figures, its views with the check of its LEF against its own final DEF (outline, pins on their edges, supply straps) and that check's failures on three bad copies, its bench at 8.0 ns, its four-state and test-mode checks, its IR feed points from its floorplan, and its CI steps
+   * - ``make lanes4-bench``, ``make lanes4-bench-fails``
+     - the bench's twelve runs at LANES = 4, the smallest accepted configuration, on revision 5's RTL, through sign-off's design and bench checks (``scripts/bench_variant.py`` writes a copy of the top with LANES = 4 and defines BENCH_LANES for the bench); and the marker hold-off run at LANES = 4 on revision 4's RTL, which must fail on EVENT_CYCLES_MAX behind a short event, and on revision 5's with ``obj_in.sv`` as before the patch, which must fail on the latency monitor's assertion
    * - ``make rev5-channels``
      - routing demand across every channel between the SRAMs of a database, routed wires or global-route guides (``scripts/channel_demand.tcl``, CHANNEL_ODB)
    * - ``make speed-paths``, ``make grt-compare``, ``make grt-compare-hold``, ``make rc-fit``, ``make hold-kinds``, ``make rev4-antenna-nets``

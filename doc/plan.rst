@@ -279,6 +279,8 @@ Latency monitors
      - the event's first ``object_take``, or its ``marker_take`` if it has no object
      - the first cycle after ``marker_take`` with ``accept_idle`` high, plus one
 
+``accept_idle`` is high in the cycle before the first in which ``obj_ready`` could rise again. In revisions 1 to 4 it counts only an object, which can be accepted once the expander is free, 64 / LANES cycles after the previous object at the earliest. A marker needs only an empty pipeline. At LANES = 4 an object holds the expander for 16 cycles, and behind an object without modules, with its marker and an empty event's marker presented at once, the second marker is taken at cycle 13, before an object could be; the empty event then opened before the earlier one had ended, and the earlier one was never measured (EVENT_CYCLES_MAX read 2). At LANES = 8 the expander is free at cycle 8 and the same input reads 7 on every revision. In revision 5 (``eco/rev5_event_close.patch``) ``accept_idle`` is high as soon as an object, or a marker that waits, could be accepted, so that an event never ends later than before and always ends before the next beat is taken, and the monitor asserts that no beat is taken while an event is closing. The bench's marker hold-off run ends with this input and one with an object of one module, and ``make lanes4-bench`` runs the whole bench at LANES = 4 on revision 5's RTL, where they read 12 and 16.
+
 Up to three objects with modules are in flight and they complete in order. The monitor keeps their take cycles in a four-entry FIFO. The testbench reads the registers at the end of its runs and compares them with its own measurement.
 
 Clocks
@@ -434,7 +436,7 @@ The block has full scan in eight chains, each within one clock domain.
      - ``clk_link``
      - FIFO read side and output register
 
-Every clock gate is an ``sg13g2_slgcp_1`` behind ``rrg_clock_gate``, with its test enable on ``test_mode``. The gates are open throughout test mode. ``test_mode`` also bypasses the reset synchronizers. Shift runs at 25 MHz on every clock, and scan mode is timed for shift with ``scan_en`` high, when each flop takes its scan input. In capture the link clock is pulsed apart from the core and control clocks, because its crossings are asynchronous. The SRAM arrays are outside the scan test, since their BIST ports are tied off. A scan shift simulation through every chain checks the stitching.
+Every clock gate is an ``sg13g2_slgcp_1`` behind ``rrg_clock_gate``, with its test enable on ``test_mode``. The gates are open throughout test mode. ``test_mode`` also bypasses the reset synchronizers. Shift runs at 25 MHz on every clock. The scan mode leaves ``scan_en`` free as an input with the test ports' budget against the core clock, so that it is timed to every scan flop's enable at the shift rate, setup and hold, along with the shift paths and the flops' data inputs. In capture the link clock is pulsed apart from the core and control clocks, because its crossings are asynchronous. The SRAM arrays are outside the scan test, since their BIST ports are tied off. A scan shift simulation through every chain checks the stitching.
 
 Spare cells
 -----------

@@ -426,3 +426,13 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations after one antenna round
      - see record
      - 2026-12-28-revision-5-tree
+   * - revision 5, run D: revision 5's event-end patch, in a clean clone beside the released revisions' sign-off
+     - 0b576f5, variants rev5 and rev5_eco, 6 threads
+     - timing ECO's main, antenna, open-net and reroute stages; the repair stage stopped in round 1 (ODB-1200), not signed off
+     - +0.038 (the repair stage's extraction, before its repairs)
+     - not read
+     - 0 pins under 0.01 ns (same extraction)
+     - 0 at global route
+     - 0 router violations
+     - not read
+     - 2026-12-29-scan-enable-and-event-end

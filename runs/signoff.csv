@@ -9,14 +9,14 @@ coboconk_rrg,cell_area_um2,732259
 coboconk_rrg,core_area_um2,5.1617e+06
 coboconk_rrg,die_area_um2,5.26265e+06
 coboconk_rrg,excepted_endpoints,100
-coboconk_rrg,exceptions,15
+coboconk_rrg,exceptions,14
 coboconk_rrg,hold_slack_ns,0.096923
 coboconk_rrg,max_delays_ns,6
 coboconk_rrg,period_ns,8.5106
 coboconk_rrg,power_mw,34.4126
 coboconk_rrg,setup_slack_ns,0.083348
 coboconk_rrg,synth_cells,28600
-coboconk_rrg,timed_endpoints,24476
+coboconk_rrg,timed_endpoints,29754
 coboconk_rrg,wire_length_um,3.56438e+06
 coboconk_rrg_respin,bench_eoe_latency_cycles,6
 coboconk_rrg_respin,bench_event_cycles,280
@@ -28,14 +28,14 @@ coboconk_rrg_respin,cell_area_um2,732259
 coboconk_rrg_respin,core_area_um2,5.1617e+06
 coboconk_rrg_respin,die_area_um2,5.26265e+06
 coboconk_rrg_respin,excepted_endpoints,100
-coboconk_rrg_respin,exceptions,15
+coboconk_rrg_respin,exceptions,14
 coboconk_rrg_respin,hold_slack_ns,0.096923
 coboconk_rrg_respin,max_delays_ns,6
 coboconk_rrg_respin,period_ns,8.5106
 coboconk_rrg_respin,power_mw,34.4127
 coboconk_rrg_respin,setup_slack_ns,0.083348
 coboconk_rrg_respin,synth_cells,28649
-coboconk_rrg_respin,timed_endpoints,24476
+coboconk_rrg_respin,timed_endpoints,29754
 coboconk_rrg_respin,wire_length_um,3.56459e+06
 coboconk_rrg_respin_b,bench_eoe_latency_cycles,6
 coboconk_rrg_respin_b,bench_event_cycles,280
@@ -66,14 +66,14 @@ coboconk_rrg_rev3,cell_area_um2,705255
 coboconk_rrg_rev3,core_area_um2,5.1617e+06
 coboconk_rrg_rev3,die_area_um2,5.26265e+06
 coboconk_rrg_rev3,excepted_endpoints,102
-coboconk_rrg_rev3,exceptions,15
+coboconk_rrg_rev3,exceptions,14
 coboconk_rrg_rev3,hold_slack_ns,0.048398
 coboconk_rrg_rev3,max_delays_ns,6
 coboconk_rrg_rev3,period_ns,8.5106
 coboconk_rrg_rev3,power_mw,24.4358
 coboconk_rrg_rev3,setup_slack_ns,0.108532
 coboconk_rrg_rev3,synth_cells,28591
-coboconk_rrg_rev3,timed_endpoints,24545
+coboconk_rrg_rev3,timed_endpoints,29819
 coboconk_rrg_rev3,wire_length_um,3.57325e+06
 coboconk_rrg_rev4,bench_eoe_latency_cycles,6
 coboconk_rrg_rev4,bench_event_cycles,280

@@ -6,9 +6,9 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 ## Targets and results
 
-Revisions 2 and 2 with change B are metal-only respins of revision 1 with change A and with changes A and B. Revision 3 is a new mask set with revision 2's function, 38 added clock gates and a clock tree built for power. Revision 4, the 125 MHz grade, is revision 3's function at an 8.0 ns core clock with one compactor change. Both drop into revision 1's place on the chip. Revision 5 is revision 4's RTL and constraints in an outline of its own at 60% starting utilization; its column gives run C of record revision-5-tree (settings of commit c86384e), whose whole sign-off failed on setup.
+Revisions 2 and 2 with change B are metal-only respins of revision 1 with change A and with changes A and B. Revision 3 is a new mask set with revision 2's function, 38 added clock gates and a clock tree built for power. Revision 4, the 125 MHz grade, is revision 3's function at an 8.0 ns core clock with one compactor change. Both drop into revision 1's place on the chip. Revision 5 is revision 4's RTL, with the latency monitor's event-end patch since commit ae739fa, and its constraints, in an outline of its own at 60% starting utilization; its column gives run C of record revision-5-tree (commit c86384e, before the patch), whose whole sign-off failed on setup.
 
-Figures come from the release 1.2 run of commit 0c09a78 (record release-1.2). Revisions 1, 2, 2 with change B and 3 gave the figures of release 1.1 there, and revision 1 those of release 1.0, since their databases are the same files or, for change B, the same layout. Revision 4's database is that of run F of record revision-4. Clock-tree figures use sign-off's extracted parasitics, and the spare and scan checks the ECO's database. The respins keep revision 1's cells and layers through Cont, so only their timing, power and spare use can differ.
+Figures come from the release 1.2 run of commit 0c09a78 (record release-1.2). Signed off again at commit 0b576f5 (record scan-enable-and-event-end), they gave the same figures. Revision 4's database is that of run F of record revision-4. Clock-tree figures use sign-off's extracted parasitics, and the spare and scan checks the ECO's database. The respins keep revision 1's cells and layers through Cont, so only their timing, power and spare use can differ.
 
 | target | required | revision 1 | revision 2 | revision 2 with change B | revision 3 | revision 4 | revision 5 (not signed off) | source |
 |---|---|---|---|---|---|---| --- |---|
@@ -36,7 +36,7 @@ Figures come from the release 1.2 run of commit 0c09a78 (record release-1.2). Re
 | DRC | clean, no waiver | pass | pass | pass | pass | pass | pass | sign-off drc, maximal deck (862 rules) |
 | metal-only respin | at most 30 spare gates, no cell added, moved or resized, empty XOR through Cont against revision 1 | | 1 spare gate (`spare_50_5`), XOR empty, frozen cells | 9 spare cells (one flop, eight gates), XOR empty, frozen cells | full mask set | full mask set | full mask set | respin-gates, respin-xor, sign-off frozen and goals |
 
-The size check counts 26,236 logic cells without buffers and ties at LANES = 8, the largest accepted value, against the specification's estimate of about 31,000. The locked `cells = 62000` is twice the estimate, as synthesis settings move the count by about half.
+The size check counts 26,236 logic cells without buffers and ties at LANES = 8 against the specification's estimate of about 31,000; the locked `cells = 62000` is twice the estimate.
 
 ## What is closed and what is open
 
@@ -44,19 +44,21 @@ What each release closed is in the [Release history](doc/history.rst), and every
 
 Closed:
 
-- interface specification, plan and review table (R1 to R43)
+- interface specification, plan and review table (R1 to R47)
 - RTL at full size, testbench with reference model (12 runs), coverage, mutants, equivalence of the final netlist with the synthesis netlist and the RTL, gate-level bench on both netlists
 - functional and scan constraints, floorplan with middle rows, pins, power grid, scan replacement and stitching
 - routing with no router violation, antennas, LVS, DRC, static IR drop, clock-domain crossings, project checks of what sign-off does not measure
 - revisions 1, 2 and 2 with change B (release 1.0), 3 (release 1.1) and 4 (release 1.2), signed off with their views
 - revision 5's configuration, floorplan, flow, ECO, views and LEF check, CI steps, channels, and hold cells at their cause (record revision-5); its tree and TopMetal1 pitch (record revision-5-tree)
+- `scan_en` timed in the scan mode since commit 0b576f5, the released revisions signed off again
+- EVENT_CYCLES_MAX loses no event from revision 5 on (`eco/rev5_event_close.patch`); the bench checks it in every revision and runs whole at LANES = 4 (`make lanes4-bench`)
 
 Open:
 
 - Change B is signed off and waits only for the trigger group's approval.
 - The views check allows the stand-alone SDC 0.1 ps, for a 1 to 36 fs spread of the timer (cause not traced, record clean-signoff).
-- Revision 2 with change B's database differs in bytes from release 1.1's, with the same DEF, netlist, SDC and SPEF (cause not traced, record release-1.2).
-- Revision 5 is not signed off (records revision-5 and revision-5-tree). Run C fixed run B's power (26.26 mW against 28.12, the tree's branch points left on the macros) and its TopVia1 cause (straps clear of rail ends), but its timing ECO's skew repair delayed a leaf that clocks bank 4's SRAM, whose read words then missed setup by 0.070 ns at slow. Its IR drop (0.18%) and project checks pass; its views and release 1.3 are still to be made. Its SRAM input hold cells did not fall, and density 0.70 was not routed.
+- The respins' databases differ in bytes from earlier runs' (change B's since release 1.2, with the same DEF, netlist, SDC and SPEF; revision 2's at 0b576f5); not traced.
+- Revision 5 is not signed off (records revision-5, revision-5-tree, scan-enable-and-event-end). Run C, before the event-end patch, passed power (26.26 mW), but its ECO's skew repair delayed a leaf that clocks bank 4's SRAM, whose read words missed setup by 0.070 ns at slow. Run D, with the patch, routed, but its ECO's repair stage stopped (ODB-1200, a sink already behind a slew buffer). Its views and release 1.3 are still to be made; its SRAM input hold cells did not fall.
 - Revision 4 (record revision-4): the scan shift's hold cells (chains stitched before the tree), two antenna rounds on long Metal2 and Metal3 wires, 107 table readback delay cells from hold repair on estimates, `clk_core`'s skew at 0.552 ns against 0.6.
 
 Known weaknesses:
@@ -66,14 +68,13 @@ Known weaknesses:
 - Sign-off's DRC does not check density.
 - `signoff run --release` runs 590 of the maximal deck's 862 rules on designs over 10,000 cells (`make signoff` runs all).
 - Two fallback paths of the trunk holding (a held net named by the router or given a diode) are unexercised.
-- `scan_en` is timed in neither sign-off mode: the functional mode holds it at 0 and the scan mode at 1, though the constraints' comments say that the scan mode times it.
-- At LANES = 4 (no laid-out revision) EVENT_CYCLES_MAX can lose an event whose next marker is taken before an object could be, since the latency monitor closes an event only when an object could be accepted.
+- Revisions 1 to 4 do not carry the event-end patch. At LANES = 8, their only configuration, the bench's cases read within bounds; at LANES = 4 their RTL loses an event behind a short one (`make lanes4-bench-fails`).
 
 ## Building and testing
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-The test command is `make ci` (bench, coverage, mutants, the flow through global placement and checks), whose steps CI runs one by one with `.ci/run`, as `make ci-steps` lists them. At commit e55256b CI passed all seven steps, `make rev4-function` among them, in about 27 minutes (1,595 s) with an empty HOME in a fresh clone. `make signoff` runs outside CI.
+The test command is `make ci` (bench, coverage, mutants, the flow through global placement and checks), whose steps CI runs one by one with `.ci/run`, as `make ci-steps` lists them. At commit 0b576f5 CI passed all nine steps in about 31 minutes (1,880 s) with an empty HOME in a fresh clone, beside the flows of other runs. `make signoff` runs outside CI.
 
 | command | what it does |
 |---|---|
