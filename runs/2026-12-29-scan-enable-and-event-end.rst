@@ -126,10 +126,10 @@ Revision 2's database (a17b0b2f) and revision 2 with change B's (ac0e9224) are n
      - 0.2978
      - 29,754, 14
    * - revision 2 with change B
-     - still running at this record
-     - 
-     - 
-     - 
+     - PASS, 31 passed
+     - 5.1266 / 0.096924
+     - 0.2978
+     - 29,757, 14
    * - revision 3
      - PASS, 30 passed
      - 5.0808 / 0.048398
@@ -141,9 +141,10 @@ Revision 2's database (a17b0b2f) and revision 2 with change B's (ac0e9224) are n
      - 
      - 
 
-runs/signoff.csv took the new rows: in each, only ``timed_endpoints`` (revision 1: 24,476 to 29,754;
-revision 3: 24,545 to 29,819) and ``exceptions`` (15 to 14) moved; setup, hold, power, area and the bench's
-figures were written as before.
+runs/signoff.csv took the new rows of the finished sign-offs: in each, only ``timed_endpoints`` (revisions 1
+and 2: 24,476 to 29,754; revision 2 with change B: 24,479 to 29,757; revision 3: 24,545 to 29,819) and
+``exceptions`` (15 to 14) moved; setup, hold, power, area and the bench's figures were written as before.
+Revision 4's sign-off was still running when this record was written, so its row is still release 1.2's.
 
 Revision 5
 ----------

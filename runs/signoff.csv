@@ -47,14 +47,14 @@ coboconk_rrg_respin_b,cell_area_um2,732259
 coboconk_rrg_respin_b,core_area_um2,5.1617e+06
 coboconk_rrg_respin_b,die_area_um2,5.26265e+06
 coboconk_rrg_respin_b,excepted_endpoints,100
-coboconk_rrg_respin_b,exceptions,15
+coboconk_rrg_respin_b,exceptions,14
 coboconk_rrg_respin_b,hold_slack_ns,0.096924
 coboconk_rrg_respin_b,max_delays_ns,6
 coboconk_rrg_respin_b,period_ns,8.5106
 coboconk_rrg_respin_b,power_mw,34.4136
 coboconk_rrg_respin_b,setup_slack_ns,0.083348
 coboconk_rrg_respin_b,synth_cells,28821
-coboconk_rrg_respin_b,timed_endpoints,24479
+coboconk_rrg_respin_b,timed_endpoints,29757
 coboconk_rrg_respin_b,wire_length_um,3.56727e+06
 coboconk_rrg_rev3,bench_eoe_latency_cycles,6
 coboconk_rrg_rev3,bench_event_cycles,280
