@@ -97,7 +97,7 @@ The released revisions signed off again
 The scan constraints changed for every revision, so the released revisions were signed off again from a
 clean clone of 0b576f5 beside the project, with an empty build folder:
 ``make signoff-released-revisions NUM_CORES=8 REV3_CORES=7 REV4_CORES=6 RESPIN_CORES=4
-SIGNOFF_RECORD=--record``, started at 03:20. It rebuilt revisions 1, 3 and 4 from their RTL, their timing ECOs
+SIGNOFF_RECORD=--record``, from 03:20 to 09:18 with exit status 0. It rebuilt revisions 1, 3 and 4 from their RTL, their timing ECOs
 and both respins, and ran each sign-off with ``--record`` (so ``record`` is not applicable in these runs: the
 figures were written, not compared), then the project checks, views and LEF checks. Revision 5's run D
 shared the machine until 05:46.
@@ -136,15 +136,14 @@ Revision 2's database (a17b0b2f) and revision 2 with change B's (ac0e9224) are n
      - 0.24639
      - 29,819, 14
    * - revision 4
-     - still running at this record
-     - 
-     - 
-     - 
+     - PASS, 30 passed
+     - 5.1454 / 0.032699
+     - 0.26916
+     - 30,039, 14
 
-runs/signoff.csv took the new rows of the finished sign-offs: in each, only ``timed_endpoints`` (revisions 1
-and 2: 24,476 to 29,754; revision 2 with change B: 24,479 to 29,757; revision 3: 24,545 to 29,819) and
+runs/signoff.csv took the new rows: in each, only ``timed_endpoints`` (revisions 1
+and 2: 24,476 to 29,754; revision 2 with change B: 24,479 to 29,757; revision 3: 24,545 to 29,819; revision 4: 24,727 to 30,039) and
 ``exceptions`` (15 to 14) moved; setup, hold, power, area and the bench's figures were written as before.
-Revision 4's sign-off was still running when this record was written, so its row is still release 1.2's.
 
 Revision 5
 ----------

@@ -85,12 +85,12 @@ coboconk_rrg_rev4,cell_area_um2,711593
 coboconk_rrg_rev4,core_area_um2,5.1617e+06
 coboconk_rrg_rev4,die_area_um2,5.26265e+06
 coboconk_rrg_rev4,excepted_endpoints,110
-coboconk_rrg_rev4,exceptions,15
+coboconk_rrg_rev4,exceptions,14
 coboconk_rrg_rev4,hold_slack_ns,0.032699
 coboconk_rrg_rev4,max_delays_ns,6
 coboconk_rrg_rev4,period_ns,8
 coboconk_rrg_rev4,power_mw,26.1513
 coboconk_rrg_rev4,setup_slack_ns,0.056246
 coboconk_rrg_rev4,synth_cells,31666
-coboconk_rrg_rev4,timed_endpoints,24727
+coboconk_rrg_rev4,timed_endpoints,30039
 coboconk_rrg_rev4,wire_length_um,2.96489e+06

@@ -8,7 +8,7 @@ Coboconk-RRG is the region request generator of a collider timing-layer trigger 
 
 Revisions 2 and 2 with change B are metal-only respins of revision 1 with change A and with changes A and B. Revision 3 is a new mask set with revision 2's function, 38 added clock gates and a clock tree built for power. Revision 4, the 125 MHz grade, is revision 3's function at an 8.0 ns core clock with one compactor change. Both drop into revision 1's place on the chip. Revision 5 is revision 4's RTL, with the latency monitor's event-end patch since commit ae739fa, and its constraints, in an outline of its own at 60% starting utilization; its column gives run C of record revision-5-tree (commit c86384e, before the patch), whose whole sign-off failed on setup.
 
-Figures come from the release 1.2 run of commit 0c09a78 (record release-1.2). Signed off again at commit 0b576f5 (record scan-enable-and-event-end), revisions 1 to 3 gave the same figures; revision 4's run had not ended. Revision 4's database is that of run F of record revision-4. Clock-tree figures use sign-off's extracted parasitics, and the spare and scan checks the ECO's database. The respins keep revision 1's cells and layers through Cont, so only their timing, power and spare use can differ.
+Figures come from the release 1.2 run of commit 0c09a78 (record release-1.2). Signed off again at commit 0b576f5 (record scan-enable-and-event-end), every released revision gave them again. Revision 4's database is that of run F of record revision-4. Clock-tree figures use sign-off's extracted parasitics, and the spare and scan checks the ECO's database. The respins keep revision 1's cells and layers through Cont, so only their timing, power and spare use can differ.
 
 | target | required | revision 1 | revision 2 | revision 2 with change B | revision 3 | revision 4 | revision 5 (not signed off) | source |
 |---|---|---|---|---|---|---| --- |---|
@@ -50,7 +50,7 @@ Closed:
 - routing with no router violation, antennas, LVS, DRC, static IR drop, clock-domain crossings, project checks of what sign-off does not measure
 - revisions 1, 2 and 2 with change B (release 1.0), 3 (release 1.1) and 4 (release 1.2), signed off with their views
 - revision 5's configuration, floorplan, flow, ECO, views and LEF check, CI steps, channels, and hold cells at their cause (record revision-5); its tree and TopMetal1 pitch (record revision-5-tree)
-- `scan_en` timed in the scan mode since commit 0b576f5; revisions 1, 2, 2 with change B and 3 signed off again (revision 4's run still going)
+- `scan_en` timed in the scan mode since commit 0b576f5; every released revision signed off again
 - EVENT_CYCLES_MAX loses no event from revision 5 on (`eco/rev5_event_close.patch`); the bench checks it in every revision and runs whole at LANES = 4 (`make lanes4-bench`)
 
 Open:
@@ -74,7 +74,7 @@ Known weaknesses:
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-The test command is `make ci` (bench, coverage, mutants, the flow through global placement and checks), whose steps CI runs one by one with `.ci/run`, as `make ci-steps` lists them. At commit 0b576f5 CI passed all nine steps in about 31 minutes (1,880 s) with an empty HOME in a fresh clone, beside the flows of other runs. `make signoff` runs outside CI.
+The test command is `make ci` (bench, coverage, mutants, the flow through global placement and checks), whose steps CI runs one by one with `.ci/run`, as `make ci-steps` lists them. At commit 0b576f5 CI passed all nine steps in 1,880 s with an empty HOME in a fresh clone, beside other runs. `make signoff` runs outside CI.
 
 | command | what it does |
 |---|---|
