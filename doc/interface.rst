@@ -168,7 +168,7 @@ Objects that arrive between two markers form one event. The event tag is the eve
 Acceptance rules
 ~~~~~~~~~~~~~~~~
 
-An object is accepted no earlier than ``max(ceil(64 / LANES), G)`` cycles after the previous object of the same event, where G is the previous object's group count (below). At ``LANES = 8`` this is 8 cycles for every object whose groups number 8 or fewer. A marker is accepted only once every window write of its event has been done, that is at least ``8 + G`` cycles after the last object's transfer. It also waits until the previous event's requests have left the sweep's window queue, so that its first word is not held behind them. After a marker, neither an object nor a marker is accepted until the sweep has read and cleared every chain half of that event. A beat also waits while a table access is pending (see the registers). The order of beats is never changed.
+An object is accepted no earlier than ``max(floor(64 / LANES), G)`` cycles after the previous object of the same event, where G is the previous object's group count (below). At ``LANES = 8`` this is 8 cycles for every object whose groups number 8 or fewer. A marker is accepted only once every window write of its event has been done, that is at least ``8 + G`` cycles after the last object's transfer. It also waits until the previous event's requests have left the sweep's window queue, so that its first word is not held behind them. After a marker, neither an object nor a marker is accepted until the sweep has read and cleared every chain half of that event. A beat also waits while a table access is pending (see the registers). The order of beats is never changed.
 
 Module expansion
 ----------------

@@ -105,7 +105,7 @@ Group count and acceptance
 
 The runs after the cut add up to at most 64 modules, and ceil(L / N) is at most (L + N - 1) / N, so G is at most 64 / N + 4 - 4 / N for N lanes. At LANES = 8 this gives G <= 11, reached for example by three runs of two modules and one of 58 (1 + 1 + 1 + 8). A single run of 64, or four runs of 16, needs 8 groups.
 
-The next object is accepted at the earliest ceil(64 / LANES) or G cycles after the previous one, whichever is larger. Each bank takes one write per cycle, and no object can finish before its most loaded bank. Four runs of 17, 17, 15 and 15 that start on one bank put ten writes on it, and their G is 10 as well. The throughput of one object every 8 cycles therefore holds for objects of up to 8 groups.
+The next object is accepted at the earliest floor(64 / LANES) or G cycles after the previous one, whichever is larger. Each bank takes one write per cycle, and no object can finish before its most loaded bank. Four runs of 17, 17, 15 and 15 that start on one bank put ten writes on it, and their G is 10 as well. The throughput of one object every 8 cycles therefore holds for objects of up to 8 groups.
 
 Lane count
 ~~~~~~~~~~
@@ -211,7 +211,7 @@ Latency bounds
      - 22
      - none, counted in the event budget
    * - object acceptance interval
-     - max(ceil(64 / LANES), G)
+     - max(floor(64 / LANES), G)
      - 8
      - 11
      - 8 for objects of up to 8 groups
@@ -279,7 +279,7 @@ Latency monitors
      - the event's first ``object_take``, or its ``marker_take`` if it has no object
      - the first cycle after ``marker_take`` with ``accept_idle`` high, plus one
 
-``accept_idle`` is high in the cycle before the first in which ``obj_ready`` could rise again. In revisions 1 to 4 it counts only an object, which can be accepted once the expander is free, 64 / LANES cycles after the previous object at the earliest. A marker needs only an empty pipeline. At LANES = 4 an object holds the expander for 16 cycles, and behind an object without modules, with its marker and an empty event's marker presented at once, the second marker is taken at cycle 13, before an object could be; the empty event then opened before the earlier one had ended, and the earlier one was never measured (EVENT_CYCLES_MAX read 2). At LANES = 8 the expander is free at cycle 8 and the same input reads 7 on every revision. In revision 5 (``eco/rev5_event_close.patch``) ``accept_idle`` is high as soon as an object, or a marker that waits, could be accepted, so that an event never ends later than before and always ends before the next beat is taken, and the monitor asserts that no beat is taken while an event is closing. The bench's marker hold-off run ends with this input and one with an object of one module, and ``make lanes4-bench`` runs the whole bench at LANES = 4 on revision 5's RTL, where they read 12 and 16.
+``accept_idle`` is high in the cycle before the first in which ``obj_ready`` could rise again: for an object, or for a marker that waits (revision 5 on); in revisions 1 to 4, which are built at LANES = 8 only, for an object alone. From revision 5 on, the monitor asserts that no beat is taken while an event is closing.
 
 Up to three objects with modules are in flight and they complete in order. The monitor keeps their take cycles in a four-entry FIFO. The testbench reads the registers at the end of its runs and compares them with its own measurement.
 
