@@ -56,15 +56,18 @@ check-topmetal2-gds:
 check-clockslew:
 	ODB=$(CHECK_FINAL_ODB) SPEF=$(CHECK_SPEF) $(CHECK_OPENROAD) scripts/clockslew.tcl
 
-# Each check on a bad input from tests/cases must exit non-zero and report every failure in BAD_FAILS
+# Each check on a bad input from tests/cases must exit non-zero and report every failure in BAD_FAILS.
+# The bad input's own result lines are printed behind 'bad input:', so that a failure that the target
+# expects can't be read as one of the design's; the target's verdict is the last line, 'CHECK <target> ...'.
 FAILS = $(CHECK_BUILD)/fails
 
 define expect_failure
 	@mkdir -p $(FAILS)
 	@if $(BAD_COMMAND) > $(FAILS)/$@.log 2>&1; then \
-	  grep '^CHECK' $(FAILS)/$@.log; echo "CHECK $@ FAIL the check passed on its bad input"; exit 1; \
+	  grep '^CHECK' $(FAILS)/$@.log | sed 's/^/  bad input: /'; \
+	  echo "CHECK $@ FAIL the check passed on its bad input"; exit 1; \
 	fi; \
-	grep '^CHECK' $(FAILS)/$@.log; \
+	grep '^CHECK' $(FAILS)/$@.log | sed 's/^/  bad input: /'; \
 	for name in $(BAD_FAILS); do \
 	  grep -q "^CHECK $$name FAIL" $(FAILS)/$@.log || { echo "CHECK $@ FAIL no failure of $$name"; exit 1; }; \
 	done; \

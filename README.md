@@ -84,6 +84,8 @@ The test command is `make ci` (bench, coverage, mutants, the flow through global
 
 The release command, the flows stage by stage and all other targets are in [Make targets](doc/make-targets.rst).
 
+Each project check also runs on bad inputs from tests/cases, where it must fail. The failures that those runs report are printed behind `bad input:`, and the line after them, `CHECK <target> PASS` or `FAIL`, says whether the check failed on its bad input as it should. A line that starts with `CHECK` is a result on the design or on a check; a `bad input:` line is not.
+
 ## Releases
 
 - Release 1.0: commit 3249a77, revisions 1, 2 and 2 with change B ([record release-1.0](runs/2026-12-26-release-1.0.rst))
