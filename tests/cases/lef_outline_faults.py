@@ -5,6 +5,9 @@ import re
 import sys
 
 source, folder = sys.argv[1], sys.argv[2]
+if not os.path.isfile(source):
+    print(f"CHECK lef_outline_faults FAIL no LEF to damage: {source} does not exist")
+    sys.exit(1)
 lines = open(source).read().split("\n")
 size = next(index for index, line in enumerate(lines) if line.strip().startswith("SIZE "))
 width, height = (float(value) for value in re.findall(r"[\d.]+", lines[size])[:2])
