@@ -23,9 +23,26 @@ if { $repairs == {} } {
 
   # A buffer beside each pin over its limit, the chosen delay cell ahead of each hold pin, a clock buffer
   # ahead of each clock pin with a slow edge, and the chosen size of each cell on a path that misses setup
+  # A clock pin that takes a buffer of its own for its slew in this round hangs on that buffer from then on.
+  # A skew buffer later in the list that names the pin among its leaf's sinks drives that buffer's input in
+  # its place, so that the pin is delayed with the rest of its leaf.
   set index 0
+  set moved [dict create]
+  set left {}
   foreach repair $repairs {
     lassign $repair kind name cell
+    if { $kind == "rehang" } {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      set leaf [$block findNet $cell]
+      if { $leaf == "NULL" } {
+        error "eco_repair: no leaf net $cell for $name"
+      }
+      lappend left [[$iterm getNet] getName]
+      $iterm disconnect
+      $iterm connect $leaf
+      puts "ECO repair: $kind $name to $cell"
+      continue
+    }
     if { $kind == "size" } {
       replace_cell $name $cell
       puts "ECO repair: $kind $cell at $name"
@@ -33,9 +50,21 @@ if { $repairs == {} } {
     }
     incr index
     if { $kind == "skew" } {
-      set driver [[[$block findNet $name] getFirstOutput] getInst]
+      set leaf [$block findNet $name]
+      set driver [[$leaf getFirstOutput] getInst]
       lassign [$driver getLocation] x y
-      insert_buffer -buffer_cell $cell -net $name -load_pins [get_pins [lindex $repair 3]] \
+      set loads {}
+      foreach sink [lindex $repair 3] {
+        if { [dict exists $moved $sink] } {
+          set sink [dict get $moved $sink]
+        }
+        set sink_net [[sta::sta_to_db_pin [get_pins $sink]] getNet]
+        if { $sink_net == "NULL" || [$sink_net getName] != $name } {
+          error "eco_repair: the skew buffer's sink $sink is not on $name"
+        }
+        lappend loads $sink
+      }
+      insert_buffer -buffer_cell $cell -net $name -load_pins [get_pins $loads] \
         -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
         -buffer_name eco${round}_skew_$index -net_name eco${round}_skew_net_$index
       puts "ECO repair: $kind $cell ahead of the clock pins of $name"
@@ -50,9 +79,43 @@ if { $repairs == {} } {
       insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins [list $pin] \
         -location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]] \
         -buffer_name eco${round}_${kind}_$index -net_name eco${round}_${kind}_net_$index
+      if { $kind == "clock" } {
+        # insert_buffer may add a number to the name that it is given: the buffer is the pin's new driver
+        foreach input [[[[$iterm getNet] getFirstOutput] getInst] getITerms] {
+          if { [$input isInputSignal] } {
+            dict set moved $name "[[$input getInst] getName]/[[$input getMTerm] getName]"
+          }
+        }
+      }
     }
     puts "ECO repair: $kind $cell at $name"
   }
+
+  # A clock buffer that a moved pin left without a load is removed, and so is one above it left the same way
+  set removed {}
+  foreach name $left {
+    set net [$block findNet $name]
+    while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+      set driver [[$net getFirstOutput] getInst]
+      if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+        break
+      }
+      set input NULL
+      foreach iterm [$driver getITerms] {
+        if { [$iterm isInputSignal] } {
+          set input [$iterm getNet]
+        }
+      }
+      lappend removed [$driver getName]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $input
+    }
+  }
+  puts "ECO repair: [llength $removed] clock buffers left without a load removed: $removed"
 
   # Only the new and resized cells move while the placement is legalised
   set locked {}

@@ -60,6 +60,126 @@ if { [info exists ::env(ECO_CAP_MARGIN)] && $::env(ECO_CAP_MARGIN) != "" } {
   puts "ECO repair: [llength $near] pins within $::env(ECO_CAP_MARGIN)% of their capacitance limit: $near"
 }
 
+# Clock pins moved to a leaf beside them, where the revision's settings ask for it (ECO_CLOCK_REHANG, revision 5)
+# A leaf of bank 5's pipeline clock in revision 5's run D served flops on both sides of the bank's SRAM from a
+# buffer in the channel between: three pins read 0.16 ns of slew at slow, and a fourth, which the timing ECO
+# had given a buffer of its own for its slew, arrived at 2.689 ns, 0.2 ns after any other core-clock sink.
+# Buffering each slow pin makes it later still, and the skew repair then delayed 823 leaves against that one
+# pin. Here a register clock pin that is over ECO_CLOCK_SLEW at slow, or that a buffer serves alone and that
+# arrives more than 0.05 ns after a leaf beside it, moves to the nearest leaf of the same clock root (the same
+# clock gate or port, through buffers alone) whose driver lies within ECO_CLOCK_REHANG um of the pin, whose
+# pins are under 0.1 ns of slew, which has fewer than 8 loads (Liberty's fanout limit) and whose sinks
+# arrive no later than the pin does; of those, the one whose sinks arrive latest. A buffer left without a
+# load is removed in eco_repair.tcl. A pin with no such leaf keeps the repair below.
+set rehung [dict create]
+set rehang_arrival [dict create]
+set emptied [dict create]
+proc clock_root { net } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input == "NULL" } {
+      return [$inst getName]
+    }
+    set net $input
+  }
+  error "eco_repair_find: no clock root within 32 buffers of [$net getName]"
+}
+if { [info exists ::env(ECO_CLOCK_REHANG)] && $::env(ECO_CLOCK_REHANG) != "" } {
+  set reach [expr { $::env(ECO_CLOCK_REHANG) * [$block getDbUnitsPerMicron] }]
+  set leaf_arrival [dict create]
+  set leaf_slew [dict create]
+  set pin_arrival [dict create]
+  set pin_slew [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
+      continue
+    }
+    set name [$net getName]
+    set arrival [get_property $pin arrival_max_rise]
+    set slew [get_property $pin slew_max]
+    if { ![string is double -strict $arrival] } {
+      continue
+    }
+    dict set pin_arrival [get_full_name $pin] $arrival
+    dict set pin_slew [get_full_name $pin] $slew
+    if { ![dict exists $leaf_arrival $name] || [dict get $leaf_arrival $name] < $arrival } {
+      dict set leaf_arrival $name $arrival
+    }
+    if { ![dict exists $leaf_slew $name] || [dict get $leaf_slew $name] < $slew } {
+      dict set leaf_slew $name $slew
+    }
+  }
+  set leaf_root [dict create]
+  set leaf_loads [dict create]
+  foreach name [dict keys $leaf_arrival] {
+    set net [$block findNet $name]
+    dict set leaf_root $name [clock_root $net]
+    dict set leaf_loads $name [expr { [llength [$net getITerms]] - 1 }]
+  }
+  dict for { name arrival } $pin_arrival {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set net [$iterm getNet]
+    set leaf [$net getName]
+    set driver [[$net getFirstOutput] getInst]
+    set alone [expr { [dict get $leaf_loads $leaf] == 1 && [string match sg13g2_buf_* [[$driver getMaster] getName]] }]
+    set slow [expr { [info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) != ""
+                     && [dict get $pin_slew $name] > $::env(ECO_CLOCK_SLEW) }]
+    if { !$alone && !$slow } {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set root [dict get $leaf_root $leaf]
+    set best ""
+    dict for { other other_arrival } $leaf_arrival {
+      if { $other == $leaf || [dict get $leaf_root $other] != $root || [dict get $leaf_loads $other] >= 8
+           || [dict get $leaf_slew $other] >= 0.1 || $other_arrival > $arrival
+           || ($alone && !$slow && $other_arrival > $arrival - 0.05) } {
+        continue
+      }
+      set other_driver [[[$block findNet $other] getFirstOutput] getInst]
+      if { ![string match sg13g2_buf_* [[$other_driver getMaster] getName]] } {
+        continue
+      }
+      lassign [$other_driver getLocation] ox oy
+      if { abs($ox - $x) + abs($oy - $y) > $reach } {
+        continue
+      }
+      if { $best == "" || $other_arrival > [dict get $leaf_arrival $best] } {
+        set best $other
+      }
+    }
+    if { $best == "" } {
+      continue
+    }
+    lappend repairs [list rehang $name $best]
+    dict set emptied $leaf 1
+    dict set rehung $name $best
+    dict set rehang_arrival $name [dict get $leaf_arrival $best]
+    dict set leaf_loads $best [expr { [dict get $leaf_loads $best] + 1 }]
+  }
+  puts "ECO repair: [dict size $rehung] clock pins moved to a leaf beside them: [dict keys $rehung]"
+}
+
 # Clock pins with a slow edge, where the revision's settings ask for it (ECO_CLOCK_SLEW, revision 4)
 # The timing ECO buffers each clock pin over 0.13 ns of slew at slow one after another, on estimates:
 # once a buffer had taken one spare flop off a long leaf net, the estimate of that net put the other spare
@@ -68,13 +188,22 @@ if { [info exists ::env(ECO_CAP_MARGIN)] && $::env(ECO_CAP_MARGIN) != "" } {
 # extraction gets a buffer of its own beside it, as in the ECO.
 if { [info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) != "" } {
   set clock_pins {}
+  set deferred {}
   foreach pin [all_registers -clock_pins] {
-    if { [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW) } {
+    if { [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW) && ![dict exists $rehung [get_full_name $pin]] } {
+      # A pin whose leaf loses a pin in this round waits for the next round, which sees the leaf's new edge
+      if { [dict exists $emptied [[[sta::sta_to_db_pin $pin] getNet] getName]] } {
+        lappend deferred [get_full_name $pin]
+        continue
+      }
       lappend repairs [list clock [get_full_name $pin] sg13g2_buf_8]
       lappend clock_pins [get_full_name $pin]
     }
   }
   puts "ECO repair: [llength $clock_pins] clock pins over $::env(ECO_CLOCK_SLEW) ns of slew at slow: $clock_pins"
+  if { [llength $deferred] > 0 } {
+    puts "ECO repair: [llength $deferred] clock pins over the bar left to the next round, their leaf losing a pin: $deferred"
+  }
 }
 
 # Setup, where the revision's settings ask for it (ECO_SETUP_SLACK, revision 4)
@@ -127,7 +256,10 @@ if { [info exists ::env(ECO_SETUP_SLACK)] && $::env(ECO_SETUP_SLACK) != "" } {
 # 0.2 ns earlier than estimated, and the latest sink was 10 ps short of the 3.0 ns insertion limit (record
 # revision-5). Here, on this extraction, the driver of each leaf whose sinks arrive within 0.02 ns of the
 # latest is made one size larger while the latest is over ECO_CLOCK_LATEST, and each leaf whose sinks
-# all arrive more than ECO_CLOCK_SKEW ahead of the latest gets a buffer ahead of its own clock pins.
+# all arrive more than ECO_CLOCK_SKEW ahead of the latest gets a buffer ahead of its register clock pins.
+# A pin moved above counts on its new leaf, at that leaf's arrival. An SRAM clock pin counts in the skew but
+# is never delayed: the tree takes it early on purpose, and the SRAM's read words launch from it (in run C a
+# delayed leaf that carried bank 4's port A clock left its read words 0.070 ns short of setup).
 if { [info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW) != "" } {
   set leaves [dict create]
   set sinks [dict create]
@@ -137,7 +269,13 @@ if { [info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW) != "" } {
     }
     set arrival [get_property $pin arrival_max_rise]
     set name [[[sta::sta_to_db_pin $pin] getNet] getName]
-    dict lappend sinks $name [get_full_name $pin]
+    if { [dict exists $rehung [get_full_name $pin]] } {
+      set name [dict get $rehung [get_full_name $pin]]
+      set arrival [dict get $rehang_arrival [get_full_name $pin]]
+    }
+    if { ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+      dict lappend sinks $name [get_full_name $pin]
+    }
     if { ![dict exists $leaves $name] || [dict get $leaves $name] < $arrival } {
       dict set leaves $name $arrival
     }
@@ -163,7 +301,7 @@ if { [info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW) != "" } {
   set delayed {}
   if { $latest - [lindex $arrivals 0] > $::env(ECO_CLOCK_SKEW) } {
     dict for { name arrival } $leaves {
-      if { $arrival < $latest - $::env(ECO_CLOCK_SKEW) } {
+      if { $arrival < $latest - $::env(ECO_CLOCK_SKEW) && [dict exists $sinks $name] } {
         lappend repairs [list skew $name sg13g2_buf_4 [dict get $sinks $name]]
         lappend delayed $name
       }

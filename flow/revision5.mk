@@ -37,10 +37,12 @@ rev5-final: rev5-rtl
 # Revision 4's ECO settings (flow/revision4.mk), and the core clock's skew and latest sink brought in on the
 # repair stage's extraction (ECO_CLOCK_SKEW, ECO_CLOCK_LATEST, eco_repair_find.tcl), with 0.1 ns of the skew
 # limit and 0.05 ns of the insertion limit left for the difference between that extraction and sign-off's,
-# and every pin within 5% of its capacitance limit buffered for the same reason (ECO_CAP_MARGIN)
+# and every pin within 5% of its capacitance limit buffered for the same reason (ECO_CAP_MARGIN). A clock
+# pin with a slow edge, or one that a buffer serves alone and late, moves to a leaf of its own clock root
+# within 50 um before any buffer is put ahead of it (ECO_CLOCK_REHANG).
 rev5-eco: rev5-rtl
 	$(REV5_MAKE) eco ECO_ANTENNAS_APART=1 ECO_FREE_DIODES=1 ECO_SETUP_SLACK=0.05 ECO_CLOCK_SLEW=0.13 \
-	  ECO_CLOCK_SKEW=0.5 ECO_CLOCK_LATEST=2.95 ECO_CAP_MARGIN=5 ECO_REPAIR_ROUNDS=4
+	  ECO_CLOCK_SKEW=0.5 ECO_CLOCK_LATEST=2.95 ECO_CAP_MARGIN=5 ECO_REPAIR_ROUNDS=4 ECO_CLOCK_REHANG=50
 
 # Global placement and global route alone, where the floorplan and the settings are judged
 .PHONY: rev5-place-gp rev5-globalroute rev5-tree-report rev5-place-report rev5-channels
