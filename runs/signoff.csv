@@ -94,3 +94,22 @@ coboconk_rrg_rev4,setup_slack_ns,0.056246
 coboconk_rrg_rev4,synth_cells,31666
 coboconk_rrg_rev4,timed_endpoints,30039
 coboconk_rrg_rev4,wire_length_um,2.96489e+06
+coboconk_rrg_rev5,bench_eoe_latency_cycles,6
+coboconk_rrg_rev5,bench_event_cycles,280
+coboconk_rrg_rev5,bench_object_interval_cycles,8
+coboconk_rrg_rev5,bench_object_latency_cycles,19
+coboconk_rrg_rev5,bench_workload_end_ns,237312
+coboconk_rrg_rev5,bench_workload_start_ns,190056
+coboconk_rrg_rev5,cell_area_um2,694875
+coboconk_rrg_rev5,core_area_um2,4.47771e+06
+coboconk_rrg_rev5,die_area_um2,4.57183e+06
+coboconk_rrg_rev5,excepted_endpoints,106
+coboconk_rrg_rev5,exceptions,14
+coboconk_rrg_rev5,hold_slack_ns,0.063842
+coboconk_rrg_rev5,max_delays_ns,6
+coboconk_rrg_rev5,period_ns,8
+coboconk_rrg_rev5,power_mw,25.7357
+coboconk_rrg_rev5,setup_slack_ns,0.038433
+coboconk_rrg_rev5,synth_cells,31682
+coboconk_rrg_rev5,timed_endpoints,30028
+coboconk_rrg_rev5,wire_length_um,2.87432e+06
