@@ -178,7 +178,8 @@ signoff-change-b:
 	$(MAKE) --no-print-directory -j 1 NUM_CORES=$(RESPIN_CORES) respin-b-signoff || status=1; \
 	exit $$status
 
-# The views of the released revisions one after another, beside revision 3's in a check folder of its own
+# The views of revisions 1, 2 and 2 with change B, which run side by side under the -j of make signoff,
+# each in a check folder of its own (build/checks, build/checks/respin and build/checks/respin_b)
 signoff-views-released:
 	$(MAKE) --no-print-directory -k views respin-views respin-b-views
 

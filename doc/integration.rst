@@ -328,7 +328,7 @@ The Liberty models, SPEF and SDC are written at three corners: slow (1.08 V, 125
 
 The timing models describe the functional mode, with ``test_mode`` and ``scan_en`` low and the clock tree propagated. Their arcs start from an ideal edge at each port, so the chip's own drivers are timed at the top and not twice. Setup and hold checks are single values, and clock-to-output delays are tables over the output load. Reserved inputs (``obj_data`` bits [15:9], [31] and [62:36], ``s_axi_wstrb``, ``s_axi_awprot``, ``s_axi_arprot`` and address bits [1:0]) reach no cell and carry no arcs. The kit has one set of nominal extraction rules. As sign-off does, the views scale its capacitances by 1.12 at slow and by 0.88 at fast, so the three SPEF files differ only in capacitance. VDD and VSS appear in the models as input pins without arcs.
 
-``make views`` and ``make respin-views`` end with the view check, and ``make views-check`` runs it again. It compares the views with the ports and spare cells of the database, reads each Liberty model and abstract, and times each SDC as described below. The check is then run on a damaged copy of the views (``tests/cases/views_faults.sh``), where it must fail.
+``make views`` and ``make respin-views`` end with the view check, and ``make views-check`` runs it again. It compares the views with the ports and spare cells of the database, reads each Liberty model and abstract, and times each SDC as described below. The check is then run on a damaged copy of the views (``tests/cases/views_faults.sh``), where it must fail. Each revision's views keep that copy and the check's logs in a check folder of their own under ``build/checks/``, so that ``make signoff`` can build the views of several revisions side by side.
 
 Constraints in the views
 ~~~~~~~~~~~~~~~~~~~~~~~~

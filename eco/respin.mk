@@ -83,10 +83,13 @@ respin-signoff: respin-rtl
 respin-signoff-record: respin-rtl
 	$(RESPIN_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin_record --record
 
-# Hand-off views of revision 2, beside revision 1's
+# Hand-off views of revision 2, beside revision 1's. Each revision's views have a check folder of their
+# own, which holds the damaged copy that views-check-fails writes, since make signoff builds the views of
+# revisions 1, 2 and 2 with change B side by side.
 RESPIN_VIEWS_DIR ?= build/views/revision_2
 respin-views:
-	$(MAKE) views VIEWS_ODB=$(RESPIN_RESULTS)/6_final.odb VIEWS_DIR=$(RESPIN_VIEWS_DIR) VIEWS_LOG=views_respin
+	$(MAKE) views VIEWS_ODB=$(RESPIN_RESULTS)/6_final.odb VIEWS_DIR=$(RESPIN_VIEWS_DIR) VIEWS_LOG=views_respin \
+	  CHECK_BUILD=build/checks/respin
 
 # Change B on top of change A: the RTL and bench with both patches, and the design description that takes
 # them in place of the base's files
@@ -171,7 +174,8 @@ respin-b-signoff: respin-b-rtl
 respin-b-signoff-record: respin-b-rtl
 	$(RESPIN_B_SIGNOFF) -j $(NUM_CORES) --out build/signoff/respin_b_record --record
 
-# Hand-off views of revision 2 with change B
+# Hand-off views of revision 2 with change B, in a check folder of their own
 RESPIN_B_VIEWS_DIR ?= build/views/revision_2_with_change_B
 respin-b-views:
-	$(MAKE) views VIEWS_ODB=$(RESPIN_B_RESULTS)/6_final.odb VIEWS_DIR=$(RESPIN_B_VIEWS_DIR) VIEWS_LOG=views_respin_b
+	$(MAKE) views VIEWS_ODB=$(RESPIN_B_RESULTS)/6_final.odb VIEWS_DIR=$(RESPIN_B_VIEWS_DIR) VIEWS_LOG=views_respin_b \
+	  CHECK_BUILD=build/checks/respin_b
