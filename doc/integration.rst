@@ -260,12 +260,33 @@ Revision 4 is the 125 MHz speed grade of revision 3: the same function, die, pin
 Revision 5
 ----------
 
-Revision 5 is revision 4's function and constraints in a smaller outline of its own, for a chip with less room. It is not a drop-in and is not yet signed off, so what follows describes its layout as built in run C of record revision-5-tree and may still change.
+Revision 5 is revision 4's function and constraints in a smaller outline of its own, for a chip with less room. It is not a drop-in. What follows is its layout as built and signed off in run E (record revision-5-run-e).
 
-- Outline. Die 2617.92 x 1746.36 um (4.572 mm2), core 2597.76 x 1723.68 um at (10.08, 11.34). ``make rev5-views`` ends with the check that its abstract has this outline, every signal pin on the edge that its name requires and as placed, and the TopMetal1 straps as routed (37 VDD and 37 VSS in run C's database).
+- Outline. Die 2617.92 x 1746.36 um (4.572 mm2), core 2597.76 x 1723.68 um at (10.08, 11.34). ``make rev5-views`` ends with the check that its abstract has this outline, every signal pin on the edge that its name requires and as placed, and the TopMetal1 straps as routed (37 VDD and 37 VSS in run E's database).
 - Pins. The same names, layers and edges as revision 1, at new positions: ``obj_*`` on the west edge from y 807.7 to 938.7 um on Metal3, ``req_*`` on the east edge from y 958.0 to 1037.0 um and ``clk_link`` at y 945.4 um on Metal3, and on the south edge on Metal2 ``clk_core`` at x 205.9 um and ``clk_ctrl`` at 219.4 um, followed by the resets, test and scan pins and ``s_axi_*`` up to x 373.9 um. The north edge has no pins.
 - Supply. The TopMetal1 straps are 6 um wide at a pitch of 69.67 um, the pitch nearest 75.6 um that puts straps over both periphery supplies and clear of every rail end, and the IR-drop analysis takes the same TopMetal2 grid of the chip as revision 1 (``make rev5-power-sources``).
-- Clock periods, port budgets and cycle figures are revision 4's. The clock latency at the ports will be given from its signed-off views.
+- Clock periods, port budgets and cycle figures are revision 4's. The workload power at typical is 25.74 mW at 125 MHz, about 21.4 mA on each of VDD and VSS at 1.20 V (limit 27.5 mW).
+- Clock latency. The tree is revision 5's own, and the mean arrival at the registers from each clock port is as below (from the budgets that revision 5's views of run E resolve for each corner, without the 5% late derate). The control clock's mean arrival is 0.169 ns ahead of the core clock's at slow, against 0.113 ns in revision 4; sign-off times every path between them with the propagated tree.
+
+.. list-table:: Mean clock arrival at the registers, from the port (functional mode), revision 5
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``
+     - 2.048 ns
+     - 1.310 ns
+     - 0.897 ns
+   * - ``clk_ctrl``
+     - 1.878 ns
+     - 1.163 ns
+     - 0.762 ns
+   * - ``clk_link``
+     - 0.775 ns
+     - 0.493 ns
+     - 0.334 ns
 
 Hand-off views
 --------------
@@ -299,6 +320,10 @@ Each revision has a folder of views of its own, named after it. Revision 2 is th
      - its own timing ECO's routed database, a full mask set at 125 MHz
      - ``build/views/revision_4/``
      - ``make rev4-views``
+   * - revision 5
+     - its own timing ECO's routed database, a full mask set at 125 MHz in its own outline
+     - ``build/views/revision_5/``
+     - ``make rev5-views``
 
 The Liberty models, SPEF and SDC are written at three corners: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAM models at -55 C). Each corner, and each mode at each corner, is written in an OpenROAD session of its own, and ``make -j3 views`` runs the sessions side by side. Every view but the GDS begins with a comment line that names its revision, and also its corner and mode where it has them.
 

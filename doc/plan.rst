@@ -864,7 +864,7 @@ The middle rows' macros lie on the register tree's lower branch lines: in the co
 
 Revision 5 therefore builds the tree with ``-no_obstruction_aware``: the branch buffers stay where the H-tree puts them, and the placer legalizes those on a macro beside it, next to the registers along the macro's edge. On the same placement the leaves then need 58 ``sg13g2_buf_8`` against 389, one early leaf is delayed, the tree reads 1.868 to 2.388 ns at slow, and its drivers take 15.3 mW against 20.2 mW at full clock rate by the same estimate (revision 4's tree: 14.3 mW; ``make tree-census``). The balance after the tree (``flow/cts_balance.tcl``) delays every leaf whose sinks arrive more than 0.45 ns ahead of the latest, and moves only that net's own clock pins behind the new buffer, since a net that also drives buffers would take their subtrees along. The timing ECO's repair stage delays early leaves and upsizes the drivers of the latest on its own extraction where the routed tree needs it (``ECO_CLOCK_SKEW`` 0.5 ns, ``ECO_CLOCK_LATEST`` 2.95 ns). In run C the routed tree spread 0.628 ns against 0.422 ns by estimate, and that repair delayed a leaf that also clocks bank 4's SRAM, whose read words then missed setup by 0.070 ns (record revision-5-tree). The repair stage therefore never delays an SRAM clock pin: the pin counts in the skew, and a delayed leaf's buffer takes only its register clock pins.
 
-A register clock pin far from its leaf's driver gets a slow edge, and a buffer of its own mends the edge but makes the pin later still, so that the skew repair then delays every other leaf against it. In revision 5 the repair stage first moves such a pin to another leaf (``ECO_CLOCK_REHANG``, 50 um): a register clock pin over 0.13 ns of slew at slow, or one that a buffer serves alone and that arrives more than 0.05 ns after a leaf beside it, goes to the leaf of the same clock root (the same clock gate or port, through buffers alone) whose driver is within 50 um of the pin, whose pins are under 0.1 ns of slew, which has fewer than 8 loads and whose sinks arrive no later than the pin; of those, the latest. A clock buffer left without a load is removed, and a pin with no such leaf keeps its own buffer. A slow pin on a leaf that loses a pin waits for the next round, which sees that leaf's new edge. In revision 5's run E this moved six pins in two rounds, four of them bank 5 pipeline flops on a leaf that served flops on both sides of the bank's SRAM, and removed two buffers (record revision-5-run-e).
+A register clock pin far from its leaf's driver gets a slow edge, and a buffer of its own mends the edge but makes the pin later still, so that the skew repair then delays every other leaf against it. In revision 5 the repair stage first moves such a pin to another leaf (``ECO_CLOCK_REHANG``, 50 um): a register clock pin over 0.13 ns of slew at slow, or one that a buffer serves alone and that arrives more than 0.05 ns after a leaf beside it, goes to the leaf of the same clock root (the same clock gate or port, through buffers alone) whose driver is within 50 um of the pin, whose pins are under 0.1 ns of slew, which has fewer than 8 loads and whose sinks arrive no later than the pin; of those, the latest. A clock buffer left without a load is removed, and a pin with no such leaf keeps its own buffer. A slow pin on a leaf that loses a pin waits for the next round, which sees that leaf's new edge. In revision 5's run E this moved six pins in two rounds and removed two buffers. Four of the pins are bank 5 pipeline flops, one of which a buffer served alone across the bank's SRAM from its leaf's driver, 0.2 ns after any other core-clock sink (record revision-5-run-e).
 
 Revision 4 carries 1,848 delay cells and hold buffers. Revision 5 removes them at their cause where the reports show one:
 

@@ -436,3 +436,13 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations
      - not read
      - 2026-12-29-scan-enable-and-event-end
+   * - revision 5, run E: the repair stage moves slow or lone clock pins to a leaf beside them, and delays no SRAM clock pin
+     - d65df63 (repair stage from run D's rerouted ECO database, rebuilt at 46ca87a's flow), variant rev5_eco, 6 threads
+     - timing ECO and repair stage (no miss after two rounds); whole sign-off passed every check but rebuilt, whose IR feed-point file was missing from the build folder
+     - +0.038 (sign-off)
+     - 0.000 (sign-off)
+     - +0.064 (sign-off, fast)
+     - 0 at global route
+     - 0 router violations, DRC clean on the maximal deck
+     - 694,875
+     - 2026-12-30-revision-5-run-e
