@@ -260,7 +260,7 @@ Revision 4 is the 125 MHz speed grade of revision 3: the same function, die, pin
 Revision 5
 ----------
 
-Revision 5 is revision 4's function and constraints in a smaller outline of its own, for a chip with less room. It is not a drop-in. What follows is its layout as built and signed off in run E (record revision-5-run-e).
+Revision 5 is revision 4's function and constraints in a smaller outline of its own, for a chip with less room. It is not a drop-in. What follows is its layout as built in run E and signed off in the clean-checkout ``make signoff`` of commit fdd6d65, which rebuilt run E's database byte for byte (record revision-5-run-e).
 
 - Outline. Die 2617.92 x 1746.36 um (4.572 mm2), core 2597.76 x 1723.68 um at (10.08, 11.34). ``make rev5-views`` ends with the check that its abstract has this outline, every signal pin on the edge that its name requires and as placed, and the TopMetal1 straps as routed (37 VDD and 37 VSS in run E's database).
 - Pins. The same names, layers and edges as revision 1, at new positions: ``obj_*`` on the west edge from y 807.7 to 938.7 um on Metal3, ``req_*`` on the east edge from y 958.0 to 1037.0 um and ``clk_link`` at y 945.4 um on Metal3, and on the south edge on Metal2 ``clk_core`` at x 205.9 um and ``clk_ctrl`` at 219.4 um, followed by the resets, test and scan pins and ``s_axi_*`` up to x 373.9 um. The north edge has no pins.

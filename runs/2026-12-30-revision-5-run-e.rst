@@ -165,5 +165,60 @@ input failed. Revisions 2 and 2 with change B now have check folders of their ow
 Clean-checkout make signoff
 ---------------------------
 
-A fresh clone of commit fdd6d65, with an empty build folder, runs ``make signoff NUM_CORES=8 REV3_CORES=7
-REV4_CORES=6 RESPIN_CORES=4``. Its outcome is given below once it has ended.
+A fresh clone of commit fdd6d65, with an empty build folder under /var/cache and the project's locked files
+beside it, ran ``make signoff NUM_CORES=8 REV3_CORES=7 REV4_CORES=6 RESPIN_CORES=4 > LOG 2>&1; echo $? >
+LOG.status`` on the 15-core machine with 47 GB of memory, from 14:26:03 to 17:09:53 (2 hours 44 minutes),
+with CI and other runs beside it for part of the time. Its exit status, from the file beside its log:
+
+.. code-block:: text
+
+   $ cat signoff.log.status
+   0
+
+Every revision was signed off, each compared with its rows of runs/signoff.csv (``record`` 21 of 21):
+
+.. code-block:: text
+
+   SIGNOFF PASS coboconk_rrg: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS coboconk_rrg_rev3: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS coboconk_rrg_respin: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS coboconk_rrg_respin_b: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS coboconk_rrg_rev4: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS coboconk_rrg_rev5: 31 passed; not applicable: frozen, levels, faults
+
+The log holds 363 ``CHECK ... PASS`` lines, 24 ``NOTE`` lines, no ``CHECK ... FAIL`` line of its own, and
+264 lines behind ``bad input:``. Each of the six damaged copies of the views is now in its revision's own
+check folder, and each failed on its planted faults alone: the typical functional SDC in 5 values
+(``5 of 28132`` for revisions 1 and 2, ``28136`` for change B, ``28201`` for revision 3, ``28417`` for
+revision 4, ``28409`` for revision 5), while the fast functional and the slow and typical scan SDC files
+passed as in the good views. Revision 5's views are the same as those of run E in the working folder (the
+SDC headers' clock latencies are equal at all three corners).
+
+The final databases (MD5 of ``6_final.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - MD5
+     - equal to
+   * - revision 1, routed and after the timing ECO
+     - c1dbbc05, d582dd85
+     - release 1.2's
+   * - revision 2
+     - 09edb6d9
+     - release 1.2's
+   * - revision 2 with change B
+     - bdf3c34e
+     - not release 1.2's (b277e2ae); its sign-off passed with the recorded figures
+   * - revision 3, routed and after the timing ECO
+     - c303c675, 4d362617
+     - release 1.2's
+   * - revision 4, routed and after the timing ECO
+     - 44d5b969, 7384a05d
+     - release 1.2's
+   * - revision 5, routed and after the timing ECO
+     - 41b6d748, 3d106f2b
+     - run E's
+
+Revision 5 is therefore signed off at fdd6d65 with run E's figures. Release 1.3 has not been made.

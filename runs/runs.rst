@@ -446,3 +446,13 @@ Each row is one run of the flow on the full design. Timing is at the slow corner
      - 0 router violations, DRC clean on the maximal deck
      - 694,875
      - 2026-12-30-revision-5-run-e
+   * - clean-checkout make signoff of every revision
+     - fdd6d65, empty build folder, 8, 7, 6 and 6 threads for revisions 1, 3, 4 and 5, 4 for each respin
+     - flows, timing ECOs, sign-off of all six revisions (SIGNOFF PASS, each compared with its record), checks, views and LEF checks; exit status 0
+     - +0.038 (revision 5) to +0.109 (revision 3)
+     - 0.000
+     - +0.033 (revision 4) to +0.097 (revision 1)
+     - 0 at global route
+     - 0 router violations, DRC clean on the maximal deck
+     - as each revision's record
+     - 2026-12-30-revision-5-run-e

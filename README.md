@@ -1,16 +1,16 @@
 # Coboconk-RRG
 
-Coboconk-RRG is the region request generator of a collider timing-layer trigger ASIC. It takes trigger objects on a 64-bit valid/ready stream, looks up the detector modules that each object's position bin covers, computes a time window for every module in eight window lanes, and merges the windows into eight two-port window banks. An end-of-event marker starts a sweep of the banks in readout-chain order, and the requests go through a dual-clock FIFO to the readout-request link. The block is one flat level, `coboconk_rrg`, in IHP SG13G2 at 117.5 MHz, with 14 SRAMs and about 43,000 placed cells. Release 1.2, the clean-checkout `make signoff` of commit 0c09a78, signs off all five revisions, the 125 MHz grade (revision 4) among them. Revision 5, the 125 MHz grade in a compact outline, passed every sign-off check in run E but one, `rebuilt`, which found a feed-point file missing from that build folder; its clean-checkout `make signoff` is recorded in record revision-5-run-e (see below).
+Coboconk-RRG is the region request generator of a collider timing-layer trigger ASIC. It takes trigger objects on a 64-bit valid/ready stream, looks up the detector modules that each object's position bin covers, computes a time window for every module in eight window lanes, and merges the windows into eight two-port window banks. An end-of-event marker starts a sweep of the banks in readout-chain order, and the requests go through a dual-clock FIFO to the readout-request link. The block is one flat level, `coboconk_rrg`, in IHP SG13G2 at 117.5 MHz, with 14 SRAMs and about 43,000 placed cells. Release 1.2, the clean-checkout `make signoff` of commit 0c09a78, signs off all five revisions, the 125 MHz grade (revision 4) among them. The clean-checkout `make signoff` of commit fdd6d65 signs off all six, revision 5, the 125 MHz grade in a compact outline, among them (record revision-5-run-e); release 1.3 is not made yet.
 
 ![routed layout of revision 5, run E](runs/2026-12-30-revision-5-run-e.png)
 
 ## Targets and results
 
-Revisions 2 and 2 with change B are metal-only respins of revision 1 with change A and with changes A and B. Revision 3 is a new mask set with revision 2's function, 38 added clock gates and a clock tree built for power. Revision 4, the 125 MHz grade, is revision 3's function at an 8.0 ns core clock with one compactor change. Both drop into revision 1's place on the chip. Revision 5 is revision 4's RTL, with the latency monitor's event-end patch since commit ae739fa, and its constraints, in an outline of its own at 60% starting utilization; its column gives run E of record revision-5-run-e (commit d65df63, sign-off of `make rev5-signoff-record` and `make rev5-checks` on that run's database).
+Revisions 2 and 2 with change B are metal-only respins of revision 1 with change A and with changes A and B. Revision 3 is a new mask set with revision 2's function, 38 added clock gates and a clock tree built for power. Revision 4, the 125 MHz grade, is revision 3's function at an 8.0 ns core clock with one compactor change. Both drop into revision 1's place on the chip. Revision 5 is revision 4's RTL, with the latency monitor's event-end patch since commit ae739fa, and its constraints, in an outline of its own at 60% starting utilization; its column gives run E of record revision-5-run-e (commit d65df63), whose database the clean-checkout `make signoff` of commit fdd6d65 rebuilt byte for byte and signed off with the same figures.
 
-Figures come from the release 1.2 run of commit 0c09a78 (record release-1.2). Signed off again at commit 0b576f5 (record scan-enable-and-event-end), every released revision gave them again. Revision 4's database is that of run F of record revision-4. Clock-tree figures use sign-off's extracted parasitics, and the spare and scan checks the ECO's database. The respins keep revision 1's cells and layers through Cont, so only their timing, power and spare use can differ.
+Figures come from the release 1.2 run of commit 0c09a78 (record release-1.2). Signed off again at commit 0b576f5 (record scan-enable-and-event-end) and in the clean-checkout `make signoff` of commit fdd6d65 (record revision-5-run-e), every released revision gave them again. Revision 4's database is that of run F of record revision-4. Clock-tree figures use sign-off's extracted parasitics, and the spare and scan checks the ECO's database. The respins keep revision 1's cells and layers through Cont, so only their timing, power and spare use can differ.
 
-| target | required | revision 1 | revision 2 | revision 2 with change B | revision 3 | revision 4 | revision 5 (run E) | source |
+| target | required | revision 1 | revision 2 | revision 2 with change B | revision 3 | revision 4 | revision 5 | source |
 |---|---|---|---|---|---|---| --- |---|
 | object interval | at most 8 cycles | 8 | 8 | 8 | 8 | 8 | 8 | bench |
 | object to last window write | at most 19 cycles | 19 | 19 | 19 | 19 | 19 | 19 | latency monitor |
@@ -49,17 +49,18 @@ Closed:
 - functional and scan constraints, floorplan with middle rows, pins, power grid, scan replacement and stitching
 - routing with no router violation, antennas, LVS, DRC, static IR drop, clock-domain crossings, project checks of what sign-off does not measure
 - revisions 1, 2 and 2 with change B (release 1.0), 3 (release 1.1) and 4 (release 1.2), signed off with their views
+- revision 5, signed off with its views and LEF check in the clean-checkout `make signoff` of commit fdd6d65, with every other revision (record revision-5-run-e)
 - revision 5's configuration, floorplan, flow, ECO, views and LEF check, CI steps, channels, and hold cells at their cause (record revision-5); its tree and TopMetal1 pitch (record revision-5-tree)
 - `scan_en` timed in the scan mode since commit 0b576f5; every released revision signed off again
-- revision 5's timing ECO: its repair stage moves a slow or late register clock pin to a leaf beside it, delays no SRAM clock pin and ends without a miss; run E passed every sign-off check but `rebuilt`, with its checks, views and LEF check (record revision-5-run-e)
+- revision 5's timing ECO: its repair stage moves a slow or late register clock pin to a leaf beside it, delays no SRAM clock pin and ends without a miss; run E (record revision-5-run-e)
 - EVENT_CYCLES_MAX loses no event from revision 5 on (`eco/rev5_event_close.patch`); the bench checks it in every revision and runs whole at LANES = 4 (`make lanes4-bench`)
 
 Open:
 
 - Change B is signed off and waits only for the trigger group's approval.
 - The views check allows the stand-alone SDC 0.1 ps, for a 1 to 36 fs spread of the timer (cause not traced, record clean-signoff).
-- The respins' databases differ in bytes from earlier runs' (change B's since release 1.2, with the same DEF, netlist, SDC and SPEF; revision 2's at 0b576f5); not traced.
-- Revision 5: the clean-checkout `make signoff` of commit fdd6d65, which signs it off with the other five or does not, is still running at this commit (record revision-5-run-e). Release 1.3 is not made. Its SRAM input hold cells did not fall (record revision-5).
+- The respins' databases differ in bytes from earlier runs' (change B's since release 1.2, with the same DEF, netlist, SDC and SPEF; revision 2's at 0b576f5, though at fdd6d65 it equalled release 1.2's again); not traced.
+- Revision 5 is signed off but not released: release 1.3 is not made. Its SRAM input hold cells did not fall (record revision-5).
 - Revision 4 (record revision-4): the scan shift's hold cells (chains stitched before the tree), two antenna rounds on long Metal2 and Metal3 wires, 107 table readback delay cells from hold repair on estimates, `clk_core`'s skew at 0.552 ns against 0.6.
 
 Known weaknesses:
@@ -76,7 +77,7 @@ Known weaknesses:
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-The test command is `make ci` (bench, coverage, mutants, the flow through global placement and checks), whose steps CI runs one by one with `.ci/run`, as `make ci-steps` lists them. At commit 0b576f5 CI passed all nine steps in 1,880 s with an empty HOME in a fresh clone, beside other runs. `make signoff` runs outside CI.
+The test command is `make ci` (bench, coverage, mutants, the flow through global placement and checks), whose steps CI runs one by one with `.ci/run`, as `make ci-steps` lists them. At commit f8c46ab CI passed all nine steps in 878 s with an empty HOME in a fresh clone, beside other runs. `make signoff` runs outside CI.
 
 | command | what it does |
 |---|---|
